@@ -66,56 +66,70 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fake
   $(foreach tag,$(CELL_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 CELL_GDS = $(foreach tag,$(CELL_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+define gds
+$(1)/final.gds: $(1)/final.odb
+	@mkdir -p $(1)/logs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) --lef-files $(GDS_LEFS)
-	GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=cdpc -rd in_def=$(FLOW_DIR)/final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/gds.log
+	  --output $(1)/klayout.lyt --reference-dir $(1) --lef-files $(GDS_LEFS)
+	GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=cdpc -rd in_def=$(1)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(1)/klayout.lyt -rd out_file=$$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/gds.log
+endef
+$(eval $(call gds,$(FLOW_DIR)))
 gds: $(FLOW_DIR)/final.gds
 
 # VIEWS
 # Each corner's parasitics and timing model come from a session with that corner alone, and the first corner's session
 # also writes the abstract and the netlist. Each mode's constraints come from a session of their own, with every corner's
-# parasitics read.
+# parasitics read. A release's views come from its final database: views_of takes the database's folder and the views'.
 VIEWS_DIR = build/views
 VIEW_CORNERS = SS FF
 VIEW_MODES = func shift
 VIEW_THREADS = 4
 VIEW_TCL = $(FLOW_TCL) flow/backend.tcl
 VIEW_SDC = constraints/cdpc.sdc /opt/signoff/sdc.tcl
-VIEW_RUN = INPUT=$(FLOW_DIR)/final.odb VIEWS=$(VIEWS_DIR) CORNERS="$(VIEW_CORNERS)" THREADS=$(VIEW_THREADS) $(OPENROAD)
-
-define view_corner
-$(eval $(call stamp,views_$(1),$(FLOW_DIR)/final.odb flow/views.tcl $(VIEW_TCL) constraints/func.sdc $(VIEW_SDC),$(FLOW_HOME) $(VIEW_CORNERS),$(VIEWS_DIR)))
-$(VIEWS_DIR)/cdpc_$(1).lib $(VIEWS_DIR)/cdpc_$(1).spef $(2) &: $(VIEWS_DIR)/stamps/views_$(1)
-	CORNER=$(1) $(VIEW_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1).log
-endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner),$(if $(filter $(corner),$(firstword $(VIEW_CORNERS))),$(VIEWS_DIR)/cdpc.lef $(VIEWS_DIR)/cdpc.v))))
-
-define view_mode
-$(eval $(call stamp,views_$(1),$(FLOW_DIR)/final.odb flow/view_constraints.tcl $(VIEW_TCL) constraints/$(1).sdc $(VIEW_SDC) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/cdpc_$(corner).spef),$(FLOW_HOME),$(VIEWS_DIR)))
-$(VIEWS_DIR)/cdpc_$(1).sdc: $(VIEWS_DIR)/stamps/views_$(1)
-	MODE=$(1) $(VIEW_RUN) flow/view_constraints.tcl 2>&1 | tee $(VIEWS_DIR)/$(1).log
-endef
-$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(mode))))
-
-# The kit has no layout for the SRAM, which stays an empty cell here too.
-$(eval $(call stamp,views_gds,$(FLOW_DIR)/final.gds,,$(VIEWS_DIR)))
-$(VIEWS_DIR)/cdpc.gds: $(VIEWS_DIR)/stamps/views_gds
-	cp $(FLOW_DIR)/final.gds $@
-
 VIEW_FILES = cdpc.gds cdpc.lef cdpc.v $(foreach corner,$(VIEW_CORNERS),cdpc_$(corner).lib cdpc_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),cdpc_$(mode).sdc)
+
+define view_corner
+$(eval $(call stamp,views_$(3),$(1)/final.odb flow/views.tcl $(VIEW_TCL) constraints/func.sdc $(VIEW_SDC),$(FLOW_HOME) $(VIEW_CORNERS),$(2)))
+$(2)/cdpc_$(3).lib $(2)/cdpc_$(3).spef $(4) &: $(2)/stamps/views_$(3)
+	CORNER=$(3) INPUT=$(1)/final.odb VIEWS=$(2) CORNERS="$(VIEW_CORNERS)" THREADS=$(VIEW_THREADS) $(OPENROAD) flow/views.tcl \
+	  2>&1 | tee $(2)/$(3).log
+endef
+
+define view_mode
+$(eval $(call stamp,views_$(3),$(1)/final.odb flow/view_constraints.tcl $(VIEW_TCL) constraints/$(3).sdc $(VIEW_SDC) $(foreach corner,$(VIEW_CORNERS),$(2)/cdpc_$(corner).spef),$(FLOW_HOME),$(2)))
+$(2)/cdpc_$(3).sdc: $(2)/stamps/views_$(3)
+	MODE=$(3) INPUT=$(1)/final.odb VIEWS=$(2) CORNERS="$(VIEW_CORNERS)" THREADS=$(VIEW_THREADS) $(OPENROAD) \
+	  flow/view_constraints.tcl 2>&1 | tee $(2)/$(3).log
+endef
+
+# The kit has no layout for the SRAM, which stays an empty cell here too.
+define views_of
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(1),$(2),$(corner),$(if $(filter $(corner),$(firstword $(VIEW_CORNERS))),$(2)/cdpc.lef $(2)/cdpc.v))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(1),$(2),$(mode))))
+$(eval $(call stamp,views_gds,$(1)/final.gds,,$(2)))
+$(2)/cdpc.gds: $(2)/stamps/views_gds
+	cp $(1)/final.gds $$@
+endef
+
+$(eval $(call views_of,$(FLOW_DIR),$(VIEWS_DIR)))
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
 # SIGN-OFF
 # Both the sign-off run and the project's own checks run, and either failing fails the target.
-signoff: $(FLOW_DIR)/final.gds views
+# Release 1.0 and the release 1.1 ECO are signed off side by side, each run with about half the jobs.
+SIGNOFF_HALF ?= 6
+.PHONY: signoff-cdpc
+signoff-cdpc: $(FLOW_DIR)/final.gds $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@status=0; \
 	  signoff run signoff/cdpc.toml -j $(SIGNOFF_JOBS) --out build/signoff/cdpc || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  exit $$status
+
+signoff: $(FLOW_DIR)/final.gds
+	$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=$(SIGNOFF_HALF) signoff-cdpc eco1-signoff
 
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = SCAN_ODB=$(FLOW_DIR)/scan.odb PLACED_ODB=$(FLOW_DIR)/place.odb openroad -no_init -exit tests/check_floorplan.tcl
@@ -140,3 +154,5 @@ check-floorplan-cases: $(FLOW_DIR)/place.odb
 include tests/tests.mk
 
 include tests/own_checks.mk
+
+include eco/eco1.mk
