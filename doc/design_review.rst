@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the statement of work and the plan. Each worked concrete
 cases through it. The plan was fixed as below, and every finding has a test
 or a run in the project. A second reading of the plan added rows 12 and 13, and a reading of the
-first routed runs added rows 14 to 16.
+first routed runs added rows 14 to 16. The release 1.1 ECO was read against
+the release 1.0 records, which added rows 17 to 19.
 Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -148,3 +149,28 @@ Bench runs are named by their ``+test=`` argument.
      - minor
      - A buffer at each clock pin, ``clk`` and ``reg_clk``.
      - the own clock-tree check (slew)
+   * - 17
+     - The ECO reroutes signal wires among the bank's clock nets, whose leaf
+       inputs had 0.7 ps of slew margin at SS in release 1.0; a little
+       coupling there breaks the 60 ps limit.
+     - serious
+     - The clamp cells sit within a few microns of their registers, only
+       the clamp's nets and a few neighbours are routed again, and the
+       tree's root nets keep their wires through the ECO's detailed route.
+     - the own clock-tree check on the ECO database, every corner and mode
+   * - 18
+     - Hold at FF had +10.7 ps in release 1.0, and rerouted data nets move
+       the arrival at their registers.
+     - minor
+     - The clamp only adds delay on the data side, and no clock net changes
+       shape.
+     - sign-off slack of ``cdpc_eco1`` at FF in both modes
+   * - 19
+     - The code registers' inputs sit behind the rounding adder and the
+       overflow compare, and the clamp adds two gate levels to bit 0.
+     - minor
+     - The clamp reads the register's own data nets, so it adds one NOR3 and
+       one AO31 to bit 0 and nothing elsewhere. Those registers had at least
+       100 ps of setup slack at SS in release 1.0.
+     - sign-off slack of ``cdpc_eco1`` at SS; the ECO stage's report of
+       every bit 0 through its clamp

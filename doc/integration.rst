@@ -14,6 +14,34 @@ run. Its sign-off run gives SIGNOFF PASS in ``func`` and ``shift`` mode, with
 checkout of the same scripts, gave the same figures, as the Release run
 record shows.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one function: every code on ``dac_i`` and ``dac_q`` lies
+in -127 to +127, so the code 8'h80 never reaches the serializer interface.
+It is an ECO on the routed release 1.0 database, and for integration it
+changes the following:
+
+- A stage after the block may negate any code without overflow. Nothing
+  else at the ports changes: pins, outline, clocks, resets, budgets, the
+  register port, scan and the latency of 18 cycles are those of release 1.0,
+  and so are the ID register's contents.
+- The block holds 48 more cells, two NOR3 and one AO31 at each of the
+  sixteen DAC code registers, placed in free sites beside them. No cell of
+  release 1.0 moved, and the scan chains and the clock tree are the same.
+- The views are rebuilt from the ECO database (``make views`` writes both
+  releases). The abstract is the same as release 1.0's. The timing models
+  change by at most 7.1 ps at SS and 2.9 ps at FF, largest on ``dac_i[27]``,
+  whose register output net the router moved beside a clamp. The standalone
+  SDC takes its reference registers from the routed clock arrivals, which
+  moved by under 0.2 ps, and so names another register for ``sc_*``.
+- The block's worst setup slack at SS falls from +84.8 to +45.1 ps in
+  ``func``, on the clamp's path into bit 0 of a code register. No port arc
+  changes by more than the figures above.
+
+The figures below are release 1.0's (run F3) unless a row says otherwise. The
+ECO record gives release 1.1's beside them.
+
 Outline and pins
 ----------------
 

@@ -64,7 +64,8 @@ Ports
      - 64 each
      - ``clk``
      - east
-     - sample p in bits 8p+7:8p, first in time at p = 0
+     - sample p in bits 8p+7:8p, first in time at p = 0, two's complement,
+       -127 to +127 (release 1.0: -128 to +127)
    * - ``csr_req``
      - in
      - 1
@@ -153,6 +154,16 @@ one access lowers ``csr_req`` at the edge at which it sees ``csr_ack`` high.
 - The port has no queue. A request that arrives while it is busy waits at the
   pins, and the fields captured are those present at the edge that accepts
   it.
+
+DAC codes by release
+--------------------
+
+Release 1.1 gives every code on ``dac_i`` and ``dac_q`` in -127 to +127. A
+sample whose rounded value is -128 or below reads -127 (8'h81), and one of
++128 or above reads +127 (8'h7F), so 8'h80 never appears. Release 1.0 gives
+-128 (8'h80) for every sample whose rounded value is -128 or below. Every
+other code, the timing of ``dac_valid`` and ``dac_*``, and every register are
+the same in both releases. The ID register does not tell the two apart.
 
 Registers
 ---------

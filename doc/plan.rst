@@ -578,6 +578,31 @@ to higher Vt where slack allows. The final routed netlist must have SLVT at
 most 25% and RVT at least 30% of standard cells (tap, fill and decap cells
 excluded), with no loss of setup or hold at either corner.
 
+Releases
+--------
+
+Release 1.0 saturates each DAC code to the full 8-bit range, -128 to +127.
+Release 1.1 makes the range symmetric, -127 to +127: a branch sum that rounds
+to -128 or below gives -127 (8'h81), and +127 stays the positive limit, so the
+code -128 (8'h80) never appears. A later stage can then negate any code
+without overflow, and the DAC's range stays centred on mid-scale. Rounding,
+the FIR's 10-bit lane outputs, the registers, the latency of 18 cycles on
+every lane, the throughput and every port are the same in both releases.
+
+Release 1.1 is made as an ECO on the routed release 1.0 database, which keeps
+its RTL, constraints and flow. Its changes to this specification, the RTL, the
+model, the vectors and the testbench are one patch in ``eco/``, which the
+build applies to a copy of the sources. In the patched specification the DAC
+code of section Polyphase filter reads sat127 in place of sat8, and so does
+equation 5 of section Cycle-exact behaviour.
+
+In the RTL the clamp is one more condition on each branch's code register: the
+code takes the limit when the rounded sum overflows or equals -128, and the
+negative limit is 8'h81. In the routed block the same function sits at the
+register's data inputs: bit 0 is set when bit 7 is high and bits 6 to 1 are
+low, which turns 8'h80 into 8'h81 and leaves every other code as it is. That
+takes two NOR3 and one AO31 for each of the sixteen code registers.
+
 Verification
 ------------
 

@@ -203,8 +203,46 @@ reset, and the stale-words proof shows that no such word reaches the lane
 select. The proof is mechanical. The step from it to the mutant is by
 inspection of the RTL and is not a proof.
 
+Release 1.1
+-----------
+
+The patch in ``eco/`` changes the bench of the patched copy together with its
+RTL and model, so that the copy is verified as release 1.0 is:
+
+- The reference of the bench and the model clamp every DAC code to -127 to
+  +127, and the model's vector files are regenerated from it.
+- A boundary case joins the vectors run at every ``TAPS``. Held samples take
+  each branch's sum to values that round to -129, -128, -127, +127 and +128,
+  on I and Q, at least twice each, and the generator stops with an error if
+  it cannot reach one.
+- Every run fails on a DAC sample of 8'h80, apart from the reference.
+- The workload run ends with 200 cycles of full-scale traffic (corner taps,
+  random samples), which must reach both -127 and +127. The release 1.0
+  workload never rounds to -128, so without this segment the check would
+  not act there.
+
+Against the release 1.0 branch in a scratch copy, the copy's workload,
+vectors and extremes runs fail with the -128 message, and so do four clamp
+faults written by hand (the -128 term left out, the limit's bit 0 at 0, a
+compare with 8'h81, and the two conditions joined by AND). Sign-off's
+``cdpc_eco1`` run draws its mutants from the patched RTL. It catches 27 of 30
+and 18 of 20 in control logic, the same five survivors as release 1.0, and
+none of the draw falls in the clamp. A second draw (seed 2) caught 28 of 30
+and 17 of 20. Its survivors lie in unchanged control logic and are listed
+below. Coverage of the copy is 100% of lines and 98.7% of branches.
+
 Weaknesses
 ----------
+
+- A second mutant draw left five survivors that no test catches, all in
+  logic that release 1.1 does not change: bit 26 of the captured write data
+  stuck at 0 (a walking one through DELAY bits 9 to 31 would catch it), the
+  request synchronizer clocked on the wrong edge, the address capture's
+  accept stuck at 1, the flush length, and the reset value of ``busy``.
+- The boundary case aims at the rounded values. It does not aim at the exact
+  ties at -128.5, -127.5 and +127.5, which the model's own tests cover.
+- The patched bench reads its vectors from ``build/eco1/src``, so it runs from
+  the project's root only.
 
 - ``scan_out`` is not checked by the bench, since it has no functional
   definition. The scan shift simulation covers the chains.

@@ -151,20 +151,42 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file ${reports}_congestion.rpt
 
+# The wire's codes and data in order, which the held nets must keep through the route. The rule codes (3) are left
+# out, since the router drops them with the rule.
+proc wire_shape {wire} {
+  set shape {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    set code [expr {[$wire getOpcode $index] & 31}]
+    if {$code != 3} {
+      lappend shape $code:[$wire getData $index]
+    }
+  }
+  return $shape
+}
+
 # The router routes every net with a non-default rule again when it starts from a routed database, which moved all
-# 25 root nets of the tree in a first run. Their rules come off for the detailed route and go back afterwards, so that
-# the trunks keep their wires.
-set ruled {}
+# 23 root nets of the tree in a first run. Their rules come off for the detailed route, so that it keeps their shapes,
+# and their own wires, held aside, go back afterwards: the router rewrites a wire it keeps with the default rule.
+set held {}
 foreach net [[block] getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend ruled $net $rule
-    $net setNonDefaultRule NULL
-  }
+  if {$rule eq "NULL"} continue
+  set original [$net getWire]
+  $original detach
+  set working [odb::dbWire_create $net]
+  $working append $original
+  $net setNonDefaultRule NULL
+  lappend held $net $rule $original [wire_shape $working]
 }
-puts "ECO: rules of [expr {[llength $ruled] / 2}] nets held back from the router"
+puts "ECO: [expr {[llength $held] / 4}] root nets of the tree held through the detailed route"
 detailed_route -output_drc ${reports}_drc.rpt -verbose 1
-foreach {net rule} $ruled {
+foreach {net rule original shape} $held {
+  set routed [$net getWire]
+  if {[wire_shape $routed] ne $shape} {
+    error "ECO route: the router moved [$net getName], which must keep its wires"
+  }
+  odb::dbWire_destroy $routed
+  $original attach $net
   $net setNonDefaultRule $rule
 }
 set markers [count_markers ${reports}_drc.rpt]
