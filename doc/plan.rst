@@ -69,7 +69,7 @@ widths below are wide enough for every input and coefficient.
      - 22
    * - y
      - polyphase branch sum
-     - 31 (|y| at most 766,430,160)
+     - 31 (magnitude of y at most 766,430,160)
    * - o
      - DAC code, rounded from y by 19 bits, saturated
      - 8

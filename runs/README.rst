@@ -109,6 +109,28 @@ Liberty view is an estimate.
      - 0
      - 52,276
      - 7,445.4
+   * - S1
+     - c853618, release 1.0
+     - 4
+     - sign-off of release 1.0 after its configuration was split, SIGNOFF PASS
+     - +84.8
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 52,276
+     - 7,445.4
+   * - E1
+     - 4488886, release 1.1 ECO
+     - 4
+     - ECO on R1's database, GDS, SIGNOFF PASS for ``cdpc_eco1``, recorded
+     - +45.1
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 52,324
+     - 7,454.3
 
 Records
 -------
@@ -123,3 +145,5 @@ Records
   own timing.
 - ``release.rst``: run R1, ``make signoff`` on a clean clone of the release
   commit.
+- ``eco1.rst``: run E1, the release 1.1 ECO, what failed on the way, and the
+  figures before and after.
