@@ -31,10 +31,10 @@ changes the following:
   release 1.0 moved, and the scan chains and the clock tree are the same.
 - The views are rebuilt from the ECO database (``make views`` writes both
   releases). The abstract is the same as release 1.0's. The timing models
-  change by at most 7.1 ps at SS and 2.9 ps at FF, largest on ``dac_i[27]``,
+  change by at most 7.2 ps at SS and 3.0 ps at FF, largest on ``dac_i[27]``,
   whose register output net the router moved beside a clamp. The standalone
   SDC takes its reference registers from the routed clock arrivals, which
-  moved by under 0.2 ps, and so names another register for ``sc_*``.
+  moved by under 0.1 ps, and so names another register for ``sc_*``.
 - The block's worst setup slack at SS falls from +84.8 to +45.1 ps in
   ``func``, on the clamp's path into bit 0 of a code register. No port arc
   changes by more than the figures above.

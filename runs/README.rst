@@ -131,6 +131,17 @@ Liberty view is an estimate.
      - 0
      - 52,324
      - 7,454.3
+   * - R2
+     - 4b3c6e1, clean clone, release 1.1
+     - 4
+     - ``make signoff``, SIGNOFF PASS for ``cdpc`` and ``cdpc_eco1``
+     - +45.1
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 52,324
+     - 7,454.3
 
 Records
 -------
@@ -143,7 +154,7 @@ Records
   ``shift`` and the hold margin.
 - ``views.rst``: the hand-off views and their timing arcs against the block's
   own timing.
-- ``release.rst``: run R1, ``make signoff`` on a clean clone of the release
-  commit.
+- ``release.rst``: runs R1 and R2, ``make signoff`` on a clean clone of each
+  release commit.
 - ``eco1.rst``: run E1, the release 1.1 ECO, what failed on the way, and the
   figures before and after.

@@ -1,5 +1,57 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+Run R2 is release 1.1: ``make signoff`` once on a clean clone of commit
+4b3c6e1, with an empty build folder, on 8 threads. It rebuilt release 1.0
+from synthesis to GDS and its views, then the patched copy, its synthesis,
+the ECO stage, the ECO's GDS and views, and ran both sign-off runs and the
+project's own checks on both final databases. It took 6,871 s (115 minutes) and exited 0.
+
+::
+
+    cdpc       PASS  design, bench, coverage, mutants, gatesim, size, equiv,
+                     rtl, structure, crossings, placement, macros, grid,
+                     routing, power, ir, drc, lvs, corners, parasitics,
+                     slack, clocks, electrical, sdc, constrained, exceptions,
+                     goals, faults, record
+               N/A   lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS cdpc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+    cdpc_eco1  PASS  design, bench, coverage, mutants, gatesim, size, equiv,
+                     rtl, structure, crossings, frozen, placement, macros,
+                     grid, routing, power, ir, drc, lvs, corners, parasitics,
+                     slack, clocks, electrical, sdc, constrained, exceptions,
+                     goals, record
+               N/A   lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cdpc_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Own checks on the ECO database:
+
+::
+
+    RESULT scan_shift PASS chains 9 flops 5412 longest 669
+    RESULT four_state PASS taps 2-4 cycles_after_reset 1431 unknown_outputs 0
+    RESULT clock_tree PASS insertion_ps 286.7 skew_ps 37.7 slew_ps 59.3
+    RESULT vt_mix PASS slvt_pct 2.25 rvt_pct 93.67 lvt_pct 4.08 cells 52324
+    RESULT idle_power PASS ratio_pct 3.53 idle_mw 1.084 workload_mw 30.700 corner TT
+    RESULT clock_gating PASS taps 2-4 flush_edges 16 drain_edges 16 disables_measured 13 4
+    RESULT stale_words PASS proof k-induction depth 6
+
+The own checks on release 1.0's database gave the lines of run R1 below.
+
+Every stage report of release 1.0 and its routed netlist equal run F3's. The
+ECO stage's report, its clamp paths and its netlist equal run E1's, and so do
+the figures of both sign-off runs but the bench's simulation time (0.85 s
+against 0.82 s and 0.74 s). The figures of
+the README and of the ECO record therefore stand for R2. The lock check is
+not applicable in a clone elsewhere, which has no ../shared/lock. Runs S1 and
+E1, in the working checkout, passed it.
+
+Release 1.0
+-----------
 
 Run R1 is release 1.0: ``make signoff`` once on a clean clone of commit
 381ea4c, with an empty build folder, on 8 threads. It rebuilt synthesis, the
@@ -7,8 +59,8 @@ floorplan, power grid, scan, placement, clock tree, routing, ECO, threshold
 recovery, fill, GDS and the hand-off views, and ran the whole sign-off and the
 project's own checks. It took 5,363 s (89 minutes) and exited 0.
 
-Sign-off
---------
+Sign-off of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -27,8 +79,8 @@ The lock check needs the locked limits beside the checkout, which a clean
 clone elsewhere does not have. Run F3, made in the working checkout with the
 same commit's scripts, passed it.
 
-Own checks
-----------
+Own checks of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -41,7 +93,7 @@ Own checks
     RESULT stale_words PASS proof k-induction depth 6
 
 Against the README and run F3
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every stage report of R1 (placement, clock tree, global route, detailed route,
 ECO, recovery, final) and the routed netlist are identical to those of F3, and

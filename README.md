@@ -4,13 +4,13 @@ Nocera-CDPC is the chromatic-dispersion pre-compensator for one polarization of 
 
 <img src="runs/layout.png" width="300" alt="cdpc routed: four SRAMs in facing pairs on the west side, DAC pins on the east edge">
 
-**Release 1.1** changes one function by an ECO on the routed release 1.0 database: every DAC code lies in -127 to +127, so that a later stage can negate any code. The patch for the copy's RTL, model, vectors, bench and specification, and the ECO stage, are in [eco/](eco). Run E1 in the working checkout gives **SIGNOFF PASS** for `cdpc_eco1`, and the project's own checks pass on its database ([runs/eco1.rst](runs/eco1.rst)). The release run of release 1.1 is listed under Status.
+**Release 1.1** is commit 4b3c6e1. It changes one function by an ECO on the routed release 1.0 database: every DAC code lies in -127 to +127, so that a later stage can negate any code. The patch for the copy's RTL, model, vectors, bench and specification, and the ECO stage, are in [eco/](eco). `make signoff` on a clean clone of that commit (run R2, see [runs/release.rst](runs/release.rst)) rebuilds both releases and gives **SIGNOFF PASS** for `cdpc` and for `cdpc_eco1`, and the project's own checks pass on both final databases. The ECO is recorded in [runs/eco1.rst](runs/eco1.rst).
 
 **Release 1.0** is commit 381ea4c. `make signoff` on a clean clone of that commit (run R1, see [runs/release.rst](runs/release.rst)) gives **SIGNOFF PASS** for `cdpc`, and the project's own checks pass on its routed database. Its RTL, constraints and flow stages are frozen, so `make` still rebuilds it, and `cdpc` still gives SIGNOFF PASS with its own bench (run S1, in the working checkout at commit c853618). signoff/pending is empty.
 
 ## Targets and results
 
-Release 1.1 figures are from run E1, release 1.0 figures from run R1 (equal to run F3). Slack is from the sign-off run, with extracted parasitics and 5% OCV.
+Release 1.1 figures are from run E1, which run R2 reproduced, and release 1.0 figures from run R1 (equal to run F3). Slack is from the sign-off run, with extracted parasitics and 5% OCV.
 
 | target | limit | release 1.1 (E1) | release 1.0 (R1) | from |
 | --- | --- | --- | --- | --- |
@@ -46,7 +46,7 @@ Power at full load is 53.08 mW at TT in release 1.0, of which 29.79 mW is in the
 
 Closed: the specification, interface and integration notes, the reference model, the full RTL, the self-checking bench (eleven runs, passing on RTL and on the synthesized and routed netlists), constraints for `func` and `shift`, the flow from synthesis to GDS, the hand-off views (`make views`: GDS, abstract LEF, netlist, Liberty and SPEF at SS and FF, SDC for both modes, for both releases), the whole sign-off of both releases, and the project's own checks (scan shift through all nine chains, four-state reset, clock insertion, skew and slew, Vt mix, idle power, clock gating, stale SRAM words) on both final databases, each seen to fail on its bad case.
 
-Release 1.1: the ECO (run E1), its sign-off and the own checks on its database pass as above. The release run of release 1.1 is `make signoff` once on a clean clone of its release commit, run R2, recorded in [runs/release.rst](runs/release.rst).
+Release 1.1: the ECO, its sign-off and the own checks on its database pass in run E1 and in the release run R2 (`make signoff` on a clean clone of 4b3c6e1, 115 minutes on 8 threads), which gave the same figures.
 
 RTL freeze: release 1.0's RTL, constraints and flow stages are frozen. Release 1.1 changes them only through the patch and the ECO stage in eco/.
 
