@@ -56,7 +56,7 @@ Open, and listed in [doc/verification.rst](doc/verification.rst): five mutants t
 
     make ci          # the test command: model, vectors, bench, coverage, mutants, clock-gating test, the patched copy's model, vectors, bench, coverage and mutants, flow through placement, early sign-off, floorplan check
     make place       # synthesis, floorplan, power grid, scan, placement into build/flow/
-    make views       # hand-off views of the routed block into build/views/
+    make views       # hand-off views of release 1.0 into build/views/ and of release 1.1 into build/views-eco1/
     make signoff     # from a clean checkout: release 1.0 and the release 1.1 ECO to GDS and views, both sign-off runs and the own checks on both
     make eco1        # the release 1.1 ECO on the routed release 1.0 database, into build/eco1/
     make own-checks  # the project's own checks on the release 1.0 database (eco1-own-checks: on the ECO's)
