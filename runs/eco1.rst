@@ -25,8 +25,8 @@ set when bit 7 is high and bits 6 to 1 are low:
 The D nets already carry the synchronous reset, which gives zero and so never
 sets the clamp. The patched synthesis would rebuild the rounding and overflow
 cone of every branch with new cells and names. Copying it in would have
-replaced several hundred placed and resized cells, against three new cells a
-register here. Sign-off's ``equiv`` proves the routed netlist equal to the
+replaced the placed and resized cells of sixteen such cones (not counted),
+against three new cells a register here. Sign-off's ``equiv`` proves the routed netlist equal to the
 patched synthesis, register by register, in ``func``.
 
 The stage
