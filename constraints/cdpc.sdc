@@ -48,9 +48,11 @@ set_input_delay {*}$clk_arrival -max 400 [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_en test_mode}]
 
 # CROSSINGS
-# Only synchronized handshakes and the data that they qualify cross between clk and reg_clk; one clk period bounds their skew.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Only synchronized handshakes and the data that they qualify cross between clk and reg_clk; one functional clk period
+# bounds their skew, in the shift mode too.
+set crossing_bound 833
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # A synchronizer resolves the crossing, so no hold relation exists between the two clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
@@ -60,6 +62,6 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 # Both resets enter through two-flop synchronizers, or in test mode reach the synchronous resets directly; one clk period bounds them.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The synchronizers take the pins at any time, so the pins have no hold relation to a clock.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 

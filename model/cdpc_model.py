@@ -19,6 +19,7 @@ IDFT_SCALE = 512
 TWIDDLE = 362
 DAC_SHIFT = 19
 DAC_BITS = 8
+DAC_LIMIT = (1 << (DAC_BITS - 1)) - 1  # symmetric, so -128 never appears
 
 G = list(coefficients.TABLE)
 
@@ -81,6 +82,10 @@ def round_shift(value, bits):
 def sat(value, bits):
     top = (1 << (bits - 1)) - 1
     return max(-top - 1, min(top, value))
+
+
+def sat_symmetric(value, limit):
+    return max(-limit, min(limit, value))
 
 
 def add(a, b):
@@ -153,8 +158,12 @@ def branch(vhistory, p):
     return total
 
 
+def dac_value(y):
+    return sat_symmetric(round_shift(y, DAC_SHIFT), DAC_LIMIT)
+
+
 def dac_code(y):
-    return (sat(round_shift(y[0], DAC_SHIFT), DAC_BITS), sat(round_shift(y[1], DAC_SHIFT), DAC_BITS))
+    return (dac_value(y[0]), dac_value(y[1]))
 
 
 def dac_sample(vhistory, p):

@@ -1,4 +1,5 @@
 import argparse
+import bisect
 import math
 import os
 import random
@@ -43,6 +44,20 @@ ROUNDING_TAPS = [
 ]
 PERIOD = 1 << model.DAC_SHIFT
 HALF = PERIOD >> 1
+BOUNDARY_CODES = [-129, -128, -127, 127, 128]   # rounded branch sums aimed at
+BOUNDARY_MINIMUM = 2                  # cycles per branch, part and rounded sum
+BOUNDARY_CANDIDATES = 48
+BOUNDARY_HOLDS = 400
+BOUNDARY_DRAIN = model.LATENCY + 6
+
+# Taps 0 and 1 of each lane are large and point the same way, so that a sample held for the lane's tap count gives a
+# lane output of up to about 125 on either part. The later taps are small.
+BOUNDARY_TAPS = [
+    [(127, 0), (113, 31), (3, -5), (-1, 2)],
+    [(-120, 40), (-127, 9), (-5, 3), (2, 1)],
+    [(20, 126), (-9, 117), (1, 7), (-3, -1)],
+    [(-33, -121), (5, -125), (-7, 1), (1, -2)],
+]
 
 FORMAT = """\
 Each file starts with comment lines beginning with //: the first says the file
@@ -154,7 +169,7 @@ def boundary_offset(y, step):
     rest = (y - HALF) % PERIOD
     boundary = y - rest if rest < HALF else y - rest + PERIOD
     below = (boundary - HALF) >> model.DAC_SHIFT
-    if below < -(1 << (model.DAC_BITS - 1)) or below + 1 > (1 << (model.DAC_BITS - 1)) - 1:
+    if below < -model.DAC_LIMIT or below + 1 > model.DAC_LIMIT:
         return None
     return (1 if boundary > 0 else -1, (y - boundary) // step)
 
@@ -394,6 +409,114 @@ def rounding_stream(generator, lanes, taps):
     return stream, len(lanes)
 
 
+# BOUNDARY STIMULUS
+# Each hold keeps every lane's sample for the tap count and four cycles more, so that at its end every branch sum is
+# the branch's coefficient sum times its IDFT output of the held lane outputs.
+def boundary_taps(taps):
+    return [lane[:taps] for lane in BOUNDARY_TAPS]
+
+
+def held_samples(tap):
+    reach = []
+    for lane_taps in tap:
+        total = (sum(h[0] for h in lane_taps), sum(h[1] for h in lane_taps))
+        samples = {}
+        for i in range(-128, 128):
+            for q in range(-128, 128):
+                z = model.fir_output([(i, q)], [total])
+                samples.setdefault(z, []).append((i, q))
+        reach.append(samples)
+    return reach
+
+
+# Lane outputs by the value of one part: for part 0, the Q values that each I value allows, and the other way round
+def held_parts(samples):
+    parts = [{}, {}]
+    for z in samples:
+        parts[0].setdefault(z[1], []).append(z[0])
+        parts[1].setdefault(z[0], []).append(z[1])
+    return [{other: sorted(values) for other, values in part.items()} for part in parts]
+
+
+def branch_gains():
+    return [sum(model.G[p + 8 * m] for m in range(4)) for p in range(model.OUTPUTS)]
+
+
+def lane_weights():
+    weights = {}
+    for k in range(model.LANES):
+        for which in range(2):
+            unit = [model.ZERO] * model.LANES
+            unit[k] = (1, 0) if which == 0 else (0, 1)
+            weights[(k, which)] = model.idft(unit)
+    return weights
+
+
+def steady_codes(lanes, gains):
+    v = model.idft(lanes)
+    return [(p, part, model.round_shift(gains[p] * v[p][part], model.DAC_SHIFT))
+            for p in range(model.OUTPUTS) for part in range(2)]
+
+
+# Starts from random held outputs and moves one lane part at a time towards the aimed code, until the branch reaches it.
+def aimed_lanes(generator, outputs, parts, weights, gains, aim):
+    p, part, code = aim
+    lanes = [generator.choice(choices) for choices in outputs]
+    terms = [key for key, v in weights.items() if v[p][part]]
+    generator.shuffle(terms)
+    for k, which in terms:
+        if (p, part, code) in steady_codes(lanes, gains):
+            return lanes
+        weight = weights[(k, which)][p][part]
+        rest = model.idft(lanes)[p][part] - weight * lanes[k][which]
+        wanted = (code * PERIOD / gains[p] - rest) / weight
+        values = parts[k][which][lanes[k][1 - which]]
+        n = bisect.bisect_left(values, wanted)
+        value = min(values[max(0, n - 1):n + 1], key=lambda v: abs(v - wanted))
+        lanes[k] = (value, lanes[k][1]) if which == 0 else (lanes[k][0], value)
+    return lanes if (p, part, code) in steady_codes(lanes, gains) else None
+
+
+def boundary_lanes(generator, reach):
+    gains = branch_gains()
+    weights = lane_weights()
+    outputs = [sorted(samples) for samples in reach]
+    parts = [held_parts(samples) for samples in reach]
+    goals = {(p, part, code): 0 for p in range(model.OUTPUTS) for part in range(2) for code in BOUNDARY_CODES}
+    holds = []
+    while min(goals.values()) < BOUNDARY_MINIMUM:
+        if len(holds) == BOUNDARY_HOLDS:
+            raise SystemExit('boundary codes still missing after %d holds' % BOUNDARY_HOLDS)
+        aim = min(goals, key=lambda key: (goals[key], generator.random()))
+        best = None
+        for _ in range(BOUNDARY_CANDIDATES):
+            lanes = aimed_lanes(generator, outputs, parts, weights, gains, aim)
+            if lanes is None:
+                continue
+            value = sum(1 / (1 + goals[key]) for key in steady_codes(lanes, gains) if key in goals)
+            if best is None or value > best[0]:
+                best = (value, lanes)
+        if best is None:
+            raise SystemExit('no held lane outputs round branch %d %s to %d' % (aim[0], 'IQ'[aim[1]], aim[2]))
+        for key in steady_codes(best[1], gains):
+            if key in goals:
+                goals[key] += 1
+        holds.append(best[1])
+    return holds
+
+
+def boundary_stream(generator, taps):
+    tap = boundary_taps(taps)
+    reach = held_samples(tap)
+    stream = []
+    for lanes in boundary_lanes(generator, reach):
+        row = [generator.choice(reach[k][z]) for k, z in enumerate(lanes)]
+        stream.extend((1, row) for _ in range(taps + 4))
+    for _ in range(BOUNDARY_DRAIN):
+        stream.append((0, [model.ZERO] * model.LANES))
+    return stream
+
+
 # MODEL RUN
 
 def build_cycles(stream, taps, delay, tap, preamble, enable_from):
@@ -467,9 +590,18 @@ def count_dac_saturations(trace, first):
     for row in trace['y'][first:]:
         for y in row:
             for part in y:
-                rounded = model.round_shift(part, model.DAC_SHIFT)
-                count += rounded != model.sat(rounded, model.DAC_BITS)
+                count += model.round_shift(part, model.DAC_SHIFT) != model.dac_value(part)
     return count
+
+
+def count_codes(trace, first):
+    counts = {}
+    for row in trace['y'][first:]:
+        for p, y in enumerate(row):
+            for part in range(2):
+                key = (p, part, model.round_shift(y[part], model.DAC_SHIFT))
+                counts[key] = counts.get(key, 0) + 1
+    return counts
 
 
 # FILE
@@ -498,8 +630,8 @@ def write_case(path, title, taps, cycles, outputs, writes):
 def main():
     default_directory = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
     parser = argparse.ArgumentParser(
-        description='Write the model vector files model_workload_tapsN.hex, model_extremes_tapsN.hex and '
-                    'model_rounding_tapsN.hex for TAPS N = 2, 3 and 4.',
+        description='Write the model vector files model_workload_tapsN.hex, model_extremes_tapsN.hex, '
+                    'model_rounding_tapsN.hex and model_boundary_tapsN.hex for TAPS N = 2, 3 and 4.',
         epilog=FORMAT, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument('--directory', default=default_directory, help='output directory (default tests/cases)')
     options = parser.parse_args()
@@ -573,6 +705,30 @@ def main():
                     if count[0] < least or not count[1] or not count[2]:
                         print('FAIL: lane %d %s has too few FIR sums near a tie' % (k, 'IQ'[part]))
                         failures += 1
+
+        # BOUNDARY
+        tap = boundary_taps(taps)
+        stream = boundary_stream(random.Random(4000 + taps), taps)
+        cycles, trace, first = run_case(stream, taps, [0] * model.LANES, tap)
+        outputs = trace['outputs'][first:]
+        path = os.path.join(options.directory, 'model_boundary_taps%d.hex' % taps)
+        writes = model.configuration_writes([1] * model.LANES, [0] * model.LANES, tap)
+        write_case(path, 'boundary', taps, cycles, outputs, writes)
+        counts = count_codes(trace, first)
+        print('%s: %d cycles; branch sums rounding to %s' % (
+            os.path.basename(path), len(cycles), ', '.join('%+d' % code for code in BOUNDARY_CODES)))
+        for p in range(model.OUTPUTS):
+            for part in range(2):
+                reached = [counts.get((p, part, code), 0) for code in BOUNDARY_CODES]
+                print('  branch %d %s: %s' % (p, 'IQ'[part], ', '.join('%d' % n for n in reached)))
+                if min(reached) < BOUNDARY_MINIMUM:
+                    print('FAIL: branch %d %s reaches a boundary code fewer than %d times' % (
+                        p, 'IQ'[part], BOUNDARY_MINIMUM))
+                    failures += 1
+        codes = [code for output in outputs for code in output['dac_i'] + output['dac_q']]
+        if (min(codes), max(codes)) != (-model.DAC_LIMIT, model.DAC_LIMIT):
+            print('FAIL: DAC codes span %d to %d' % (min(codes), max(codes)))
+            failures += 1
 
     return 1 if failures else 0
 

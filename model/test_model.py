@@ -76,6 +76,24 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(model.sat(128, 8), 127)
         self.assertEqual(model.sat(-129, 8), -128)
 
+    def test_dac_codes_are_symmetric(self):
+        period = 1 << model.DAC_SHIFT
+        half = period >> 1
+        cases = [
+            (-766430160, -127), (-129 * period, -127), (-128 * period - half, -127), (-128 * period, -127),
+            (-127 * period - half, -127), (-127 * period - half + 1, -127), (-127 * period, -127),
+            (-126 * period - half, -127), (-126 * period - half + 1, -126), (-1, 0), (0, 0),
+            (126 * period + half - 1, 126), (126 * period + half, 127), (127 * period, 127),
+            (127 * period + half - 1, 127), (127 * period + half, 127), (128 * period, 127), (766430160, 127),
+        ]
+        for y, code in cases:
+            self.assertEqual(model.dac_value(y), code, y)
+            self.assertEqual(model.dac_code((y, -y)), (code, -code), y)
+        for y in range(-130 * period, 130 * period, period // 64 + 1):
+            expected = max(-127, min(127, reference_round(y, model.DAC_SHIFT)))
+            self.assertEqual(model.dac_value(y), expected, y)
+        self.assertEqual(model.DAC_LIMIT, 127)
+
     def test_fir_saturation_at_four_taps(self):
         extreme = (-128, -128)
         self.assertEqual(model.fir_sum([extreme] * 4, [extreme] * 4), (0, 131072))
@@ -133,6 +151,32 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(model.clamp_delay(0x00010005), 500)
         self.assertEqual(model.ID, 0x43440103)
         self.assertEqual(model.identity(4), 0x43440104)
+
+
+# DAC CODE RANGE
+
+class CodeRange(unittest.TestCase):
+
+    def test_full_scale_stays_symmetric(self):
+        generator = random.Random(12)
+        for taps in (2, 3, 4):
+            tap = [[generator.choice(CORNERS) for _ in range(taps)] for _ in range(model.LANES)]
+            cycles = running_cycles(400, taps, tap=tap)
+            for c in range(400):
+                cycles[c]['sc_valid'] = 1
+                for k in range(model.LANES):
+                    cycles[c]['sc_i'][k], cycles[c]['sc_q'][k] = generator.choice(CORNERS)
+            trace = model.simulate_trace(cycles, taps)
+            rounded = set()
+            for row in trace['y']:
+                for y in row:
+                    rounded.update(model.round_shift(part, model.DAC_SHIFT) for part in y)
+            for aimed in (-129, -128, -127, 127, 128):
+                self.assertIn(aimed, rounded, (taps, aimed))
+            codes = set()
+            for output in trace['outputs']:
+                codes.update(output['dac_i'] + output['dac_q'])
+            self.assertEqual((min(codes), max(codes)), (-127, 127), taps)
 
 
 # PIPELINE TIMING

@@ -25,6 +25,7 @@ module cdpc #(
 );
 
   localparam LATENCY = 18;
+  localparam REGISTERS = 2 + 4 * (1 + TAPS);
 
   // RESETS
   wire core_reset;
@@ -55,14 +56,16 @@ module cdpc #(
   // REGISTER PORT
   wire        request;
   wire        write;
-  wire [5:0]  address;
+  wire [REGISTERS-1:0] select;
   wire [31:0] write_data;
   wire        core_ack;
   wire [31:0] core_data;
   wire [31:0] config_data;
   wire        config_write;
 
-  cdpc_csr_port u_csr_port (
+  cdpc_csr_port #(
+    .TAPS(TAPS)
+  ) u_csr_port (
     .clock(reg_clk),
     .reset(register_reset),
     .csr_req(csr_req),
@@ -73,7 +76,7 @@ module cdpc #(
     .csr_rdata(csr_rdata),
     .request(request),
     .write(write),
-    .address(address),
+    .select(select),
     .write_data(write_data),
     .core_ack(core_ack),
     .core_data(core_data)
@@ -102,7 +105,7 @@ module cdpc #(
     .clock(clk),
     .reset(core_reset),
     .write_enable(config_write),
-    .address(address),
+    .select(select),
     .write_data(write_data),
     .read_data(config_data),
     .enable(enable),

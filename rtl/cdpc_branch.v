@@ -206,16 +206,19 @@ module cdpc_branch #(
   wire [SUM_WIDTH:0] biased_q = {sum_q[SUM_WIDTH-1], sum_q} + {{(SUM_WIDTH-DROP+1){1'b0}}, ~sum_q[SUM_WIDTH-1], {(DROP-1){sum_q[SUM_WIDTH-1]}}};
   wire overflow_i = biased_i[SUM_WIDTH:DROP+7] != {(SUM_WIDTH-DROP-6){biased_i[SUM_WIDTH]}};
   wire overflow_q = biased_q[SUM_WIDTH:DROP+7] != {(SUM_WIDTH-DROP-6){biased_q[SUM_WIDTH]}};
-  wire [7:0] limit_i = {biased_i[SUM_WIDTH], {7{~biased_i[SUM_WIDTH]}}};
-  wire [7:0] limit_q = {biased_q[SUM_WIDTH], {7{~biased_q[SUM_WIDTH]}}};
+  // A rounded -128 takes the negative limit as well, so that every code lies in -127 to +127 and can be negated.
+  wire clamp_i = overflow_i || biased_i[DROP+7:DROP] == 8'h80;
+  wire clamp_q = overflow_q || biased_q[DROP+7:DROP] == 8'h80;
+  wire [7:0] limit_i = {biased_i[SUM_WIDTH], {6{~biased_i[SUM_WIDTH]}}, 1'b1};
+  wire [7:0] limit_q = {biased_q[SUM_WIDTH], {6{~biased_q[SUM_WIDTH]}}, 1'b1};
 
   always @(posedge clock) begin
     if (reset) begin
       code_i <= 8'd0;
       code_q <= 8'd0;
     end else begin
-      code_i <= overflow_i ? limit_i : biased_i[DROP+7:DROP];
-      code_q <= overflow_q ? limit_q : biased_q[DROP+7:DROP];
+      code_i <= clamp_i ? limit_i : biased_i[DROP+7:DROP];
+      code_q <= clamp_q ? limit_q : biased_q[DROP+7:DROP];
     end
   end
 

@@ -1,5 +1,8 @@
 // Register clock side of the register port.
-module cdpc_csr_port (
+module cdpc_csr_port #(
+  parameter TAPS = 4,
+  parameter REGISTERS = 2 + 4 * (1 + TAPS)
+) (
   input             clock,
   input             reset,
   input             csr_req,
@@ -10,7 +13,7 @@ module cdpc_csr_port (
   output reg [31:0] csr_rdata,
   output reg        request,         // to the core clock domain
   output reg        write,
-  output reg [5:0]  address,
+  output reg [REGISTERS-1:0] select,  // one bit per register, in read mux order
   output reg [31:0] write_data,
   input             core_ack,        // from the core clock domain
   input      [31:0] core_data        // held by the core while core_ack is high
@@ -47,6 +50,24 @@ module cdpc_csr_port (
       request <= 1'b0;
   end
 
+  // ADDRESS DECODE
+  // The register is selected here, in reg_clk, so that only a flop per
+  // register crosses and the core's write enables stay short.
+  reg [REGISTERS-1:0] decoded;
+  integer lane;
+  integer tap;
+
+  always @* begin
+    decoded = {REGISTERS{1'b0}};
+    decoded[0] = csr_addr == 6'h00;
+    decoded[1] = csr_addr == 6'h01;
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+      decoded[2+(1+TAPS)*lane] = csr_addr == 8 + 8 * lane;
+      for (tap = 0; tap < TAPS; tap = tap + 1)
+        decoded[3+(1+TAPS)*lane+tap] = csr_addr == 9 + 8 * lane + tap;
+    end
+  end
+
   // CAPTURED FIELDS
   // No reset: the core may still execute the access while the register reset
   // clears the request, and it must see the fields as captured. In reset they
@@ -54,7 +75,7 @@ module cdpc_csr_port (
   always @(posedge clock) begin
     if (accept) begin
       write <= csr_we;
-      address <= csr_addr;
+      select <= decoded;
       write_data <= csr_wdata;
     end
   end

@@ -60,6 +60,15 @@ localparam ROW_LEVELS = depth(ROWS);
 localparam TERMS = 2 * TAPS + 1;
 localparam TERM_LEVELS = depth(TERMS);
 
+// TAP COPY
+// The configuration registers sit at the north edge, so the products read a
+// copy kept beside the lane. A tap write reaches the products one cycle later.
+reg [16*TAPS-1:0] tap_copy;
+
+always @(posedge clock) begin
+  tap_copy <= taps;
+end
+
 // HISTORY
 reg  [16*TAPS-17:0] history;   // sample j cycles old in bits 16j-1:16j-16
 wire [16*TAPS-1:0]  operands = {history, sample_q, sample_i};
@@ -84,8 +93,8 @@ genvar i;
 generate
   for (j = 0; j < TAPS; j = j + 1) begin : tap
     for (p = 0; p < 2; p = p + 1) begin : part
-      wire [7:0]  coefficient_i = taps[16*j+7:16*j];
-      wire [7:0]  coefficient_q = taps[16*j+15:16*j+8];
+      wire [7:0]  coefficient_i = tap_copy[16*j+7:16*j];
+      wire [7:0]  coefficient_q = tap_copy[16*j+15:16*j+8];
       wire [7:0]  data_i = operands[16*j+7:16*j];
       wire [7:0]  data_q = operands[16*j+15:16*j+8];
       wire [7:0]  data_first = (p == 0) ? data_i : data_q;

@@ -17,13 +17,20 @@ module cdpc_lane #(
 );
 
 // INPUT CAPTURE
+// The valid is captured with the samples and applied after the flops, so
+// that the valid pin drives one flop per lane instead of 16 multiplexers.
+reg       capture_valid;
 reg [7:0] capture_i;
 reg [7:0] capture_q;
 
 always @(posedge clock) begin
-  capture_i <= sample_valid ? sample_i : 8'd0;
-  capture_q <= sample_valid ? sample_q : 8'd0;
+  capture_valid <= sample_valid;
+  capture_i <= sample_i;
+  capture_q <= sample_q;
 end
+
+wire [7:0] valid_i = capture_valid ? capture_i : 8'd0;
+wire [7:0] valid_q = capture_valid ? capture_q : 8'd0;
 
 // DELAY LINE
 wire [7:0] delayed_i;
@@ -34,8 +41,8 @@ cdpc_delay_line u_delay_line (
   .reset     (reset),
   .enable    (enable),
   .delay     (delay),
-  .sample_i  (capture_i),
-  .sample_q  (capture_q),
+  .sample_i  (valid_i),
+  .sample_q  (valid_q),
   .delayed_i (delayed_i),
   .delayed_q (delayed_q)
 );

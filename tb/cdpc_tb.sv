@@ -11,6 +11,8 @@ module cdpc_tb;
   localparam int NO_SWITCH = -1;
   localparam int MAX_DELAY = 500;
   localparam int LATENCY = 18;
+  localparam int DAC_LIMIT = 127;          // symmetric, so -128 never appears
+  localparam int FULL_SCALE_CYCLES = 200;
 
   localparam bit [5:0] ID_ADDRESS = 6'h00;
   localparam bit [5:0] ENABLE_ADDRESS = 6'h01;
@@ -221,6 +223,14 @@ module cdpc_tb;
     return value;
   endfunction
 
+  function automatic bit [7:0] dac_code(input longint y);
+    int rounded;
+    rounded = round_bits(y, 19);
+    if (rounded > DAC_LIMIT) return 8'(DAC_LIMIT);
+    if (rounded < -DAC_LIMIT) return 8'(-DAC_LIMIT);
+    return 8'(rounded);
+  endfunction
+
   function automatic int low_byte(input bit [15:0] word);
     return int'($signed(word[7:0]));
   endfunction
@@ -415,8 +425,8 @@ module cdpc_tb;
             y_q += longint'(G[p + 8 * m]) * longint'(v_q[p][t - 4 - m]);
           end
         end
-        word_i[8 * p +: 8] = 8'(saturate(round_bits(y_i, 19), 8));
-        word_q[8 * p +: 8] = 8'(saturate(round_bits(y_q, 19), 8));
+        word_i[8 * p +: 8] = dac_code(y_i);
+        word_q[8 * p +: 8] = dac_code(y_q);
       end
     end
     expected_i[t] = word_i;
@@ -677,6 +687,17 @@ module cdpc_tb;
     end
   endtask
 
+  // Checked apart from the reference, so that a -128 fails on every run that shows one
+  task automatic check_code_range();
+    if (!judged(cycle)) return;
+    for (int p = 0; p < 8; p++) begin
+      if (dac_i[8 * p +: 8] === 8'h80)
+        fail($sformatf("dac_i sample %0d is 8'h80 (-128); every DAC code must lie in -127 to +127", p));
+      if (dac_q[8 * p +: 8] === 8'h80)
+        fail($sformatf("dac_q sample %0d is 8'h80 (-128); every DAC code must lie in -127 to +127", p));
+    end
+  endtask
+
   always @(negedge clk) begin
     if (cycle > 0) begin
       if (cycle >= HISTORY - 2) begin
@@ -687,6 +708,7 @@ module cdpc_tb;
       out_i[cycle] = dac_i;
       out_q[cycle] = dac_q;
       blind_history[cycle] = blind;
+      check_code_range();
       if (data_mode == DATA_VECTORS) check_vector_line();
       drive_inputs();
       check_step(0);
@@ -1135,6 +1157,34 @@ module cdpc_tb;
     for (int t = window_start; t < window_end; t++)
       if (output_active(t)) first++;
     $display("sustained window: %0d cycles, %0d with nonzero DAC samples", window_end - window_start, first);
+
+    // full-scale traffic
+    csr_write(ENABLE_ADDRESS, 0);
+    delays = '{0, 0, 0, 0};
+    program_lanes(delays, 0);
+    valid_percent = 100;
+    csr_write(ENABLE_ADDRESS, 32'hF);
+    @(tick);
+    window_start = cycle + LATENCY;
+    wait_clk(FULL_SCALE_CYCLES);
+    count_limits(window_start, cycle);
+  endtask
+
+  // Corner taps on random samples take the branch sums past both limits, so that the clamp acts in this run too.
+  task automatic count_limits(input int from, input int to);
+    int negative;
+    int positive;
+    bit [7:0] code;
+    negative = 0;
+    positive = 0;
+    for (int t = from; t < to; t++)
+      for (int p = 0; p < 16; p++) begin
+        code = (p < 8) ? out_i[t][8 * p +: 8] : out_q[t][8 * (p - 8) +: 8];
+        negative += code == 8'(-DAC_LIMIT);
+        positive += code == 8'(DAC_LIMIT);
+      end
+    $display("full-scale window: %0d cycles, %0d DAC samples at -127 and %0d at +127", to - from, negative, positive);
+    if (negative == 0 || positive == 0) fail("full-scale traffic did not reach both DAC code limits");
   endtask
 
   task automatic run_vectors();
@@ -1147,6 +1197,10 @@ module cdpc_tb;
     core_reset_pulse(32);
     wait_clk(4);
     play_vectors("rounding");
+    @(tick);
+    core_reset_pulse(32);
+    wait_clk(4);
+    play_vectors("boundary");
   endtask
 
   task automatic run_idle();

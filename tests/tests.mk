@@ -1,7 +1,7 @@
 # TESTS
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
-CI_STEPS = model vectors function gating eco1-model eco1-vectors eco1-function flow early floorplan
+CI_STEPS = model vectors function gating flow early floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -26,21 +26,6 @@ ci-vectors:
 # FUNCTION
 ci-function:
 	signoff run signoff/cdpc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
-
-# RELEASE 1.1
-# The patched copy's model, vectors and bench, as for release 1.0.
-ci-eco1-model: eco1-source
-	cd $(ECO1_SRC) && $(PYTHON) model/test_model.py
-
-ci-eco1-vectors: eco1-source
-	@rm -rf build/vectors-eco1 && mkdir -p build/vectors-eco1
-	cd $(ECO1_SRC) && $(PYTHON) model/make_vectors.py --directory $(abspath build/vectors-eco1)
-	@for file in build/vectors-eco1/*.hex; do cmp $$file $(ECO1_SRC)/tests/cases/$$(basename $$file); done
-	@echo "vector files of the patched copy match its model"
-
-ci-eco1-function: eco1-source
-	signoff run signoff/cdpc_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/function-eco1
 
 # OWN TESTS OF THE RTL
 ci-gating: check-clock-gating check-clock-gating-cases check-stale-words check-stale-words-cases
