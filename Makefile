@@ -119,17 +119,11 @@ views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
 # SIGN-OFF
 # Both the sign-off run and the project's own checks run, and either failing fails the target.
-# Release 1.0 and the release 1.1 ECO are signed off side by side, each run with about half the jobs.
-SIGNOFF_HALF ?= 6
-.PHONY: signoff-cdpc
-signoff-cdpc: $(FLOW_DIR)/final.gds $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+signoff: $(FLOW_DIR)/final.gds $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@status=0; \
 	  signoff run signoff/cdpc.toml -j $(SIGNOFF_JOBS) --out build/signoff/cdpc || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  exit $$status
-
-signoff: $(FLOW_DIR)/final.gds
-	$(MAKE) --no-print-directory -j 2 SIGNOFF_JOBS=$(SIGNOFF_HALF) signoff-cdpc eco1-signoff
 
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = SCAN_ODB=$(FLOW_DIR)/scan.odb PLACED_ODB=$(FLOW_DIR)/place.odb openroad -no_init -exit tests/check_floorplan.tcl
@@ -139,7 +133,8 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	SETTINGS=flow/settings.tcl $(CHECK_FLOORPLAN)
 
 # Each bad case must fail, and for its own reason.
-FLOORPLAN_CASES = tests/cases/floorplan_dac_north.tcl:pins tests/cases/floorplan_flush_swapped.tcl:macros
+FLOORPLAN_CASES = tests/cases/floorplan_dac_north.tcl:pins tests/cases/floorplan_flush_swapped.tcl:macros \
+  tests/cases/floorplan_spares_unplanned.tcl:spares
 check-floorplan-cases: $(FLOW_DIR)/place.odb
 	@mkdir -p $(FLOW_DIR)/logs
 	@for entry in $(FLOORPLAN_CASES); do \
@@ -154,5 +149,3 @@ check-floorplan-cases: $(FLOW_DIR)/place.odb
 include tests/tests.mk
 
 include tests/own_checks.mk
-
-include eco/eco1.mk

@@ -4,10 +4,12 @@ Nocera-CDPC design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the statement of work and the plan. Each worked concrete
 cases through it. The plan was fixed as below, and every finding has a test
-or a run in the project. A second reading of the plan added rows 12 and 13, and a reading of the
-first routed runs added rows 14 to 16. The release 1.1 ECO was read against
-the release 1.0 records, which added rows 17 to 19.
-Bench runs are named by their ``+test=`` argument.
+or a run in the project. A second reading of the plan added rows 12 and 13,
+and a reading of the first routed runs added rows 14 to 16. The release 1.1
+ECO was read against the release 1.0 records, which added rows 17 to 19.
+Those three rows were covered in release 1.1's own runs, on the ECO database
+built from commit 4b3c6e1, and the main line no longer carries the ECO. Bench
+runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +176,46 @@ Bench runs are named by their ``+test=`` argument.
        100 ps of setup slack at SS in release 1.0.
      - sign-off slack of ``cdpc_eco1`` at SS; the ECO stage's report of
        every bit 0 through its clamp
+
+Release 2.0
+-----------
+
+The release 2.0 part of the plan, the 1.2 GHz grade, was reviewed for faults
+against its budgets by a reviewer with no part in the plan, which added rows
+20 and 21. The same review worked the ``sc_*`` and ``dac_*`` budgets, the
+register-port crossing under its one-period bound, the SRAM read path, the
+testbench's latency and switch window with a TAP write one cycle later, the
+reset length, the Vt limits and scan shift at 833 ps, and found that they
+hold. Both rows are covered on the routed release 2.0 block, and neither run
+has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 36
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - The SRAM load in the IR analysis was not scaled to 1.2 GHz. 3 mW per
+       SRAM is full load at 1.0 GHz and 3.6 mW at 1.2 GHz, or 5.7 mA per
+       macro at 0.63 V instead of 4.8 mA, so a drop of 2.6% near the SRAM
+       pairs at 3 mW would be about 3.1% at 3.6 mW, over the 3% limit.
+     - serious
+     - The limits take 3.6 mW per SRAM, and the straps near the SRAM pairs
+       are sized from it. The figure is an estimate, because the SRAM has
+       no power model.
+     - sign-off's ir check on the routed release 2.0 block, at 3.6 mW per
+       SRAM
+   * - 21
+     - The idle limit, a ratio to full load, lets standby power grow with
+       the clock. Full load grows about 20% at 1.2 GHz, so 15% of it allows
+       0.18 of release 1.0's full load, although the standby budget is a
+       fixed power.
+     - minor
+     - Idle power is reported in mW and in percent, and held both to 15% of
+       release 2.0's full load and to 4.59 mW, 15% of release 1.0's.
+     - the own idle-power check (``tests/idle_power``) on the routed release
+       2.0 netlist, with both figures

@@ -22,7 +22,7 @@ Ports
      - 1
      - 
      - north
-     - core clock, 1.0 GHz
+     - core clock, 1.2 GHz
    * - ``rst_n``
      - in
      - 1
@@ -65,7 +65,7 @@ Ports
      - ``clk``
      - east
      - sample p in bits 8p+7:8p, first in time at p = 0, two's complement,
-       -127 to +127 (release 1.0: -128 to +127)
+       -127 to +127
    * - ``csr_req``
      - in
      - 1
@@ -141,8 +141,8 @@ next ``csr_ack``, and is zero after a register reset. A requester that wants
 one access lowers ``csr_req`` at the edge at which it sees ``csr_ack`` high.
 
 - The port accepts a request at a rising edge of ``reg_clk`` when it is idle
-  and out of reset. It captures ``csr_we``, ``csr_addr`` and ``csr_wdata`` at
-  that edge, so they need to be stable only there.
+  and out of reset. It captures ``csr_we``, ``csr_wdata`` and the decoded
+  ``csr_addr`` at that edge, so they need to be stable only there.
 - ``csr_ack`` rises 3 to 8 ``reg_clk`` cycles after the accepting edge, or 3
   to 5 cycles after the core reset ends for an access that waits on it. The
   port becomes idle again 2 to 5 cycles after ``csr_ack``, when the core's
@@ -155,15 +155,24 @@ one access lowers ``csr_req`` at the edge at which it sees ``csr_ack`` high.
   pins, and the fields captured are those present at the edge that accepts
   it.
 
-DAC codes by release
---------------------
+DAC codes and releases
+----------------------
 
-Release 1.1 gives every code on ``dac_i`` and ``dac_q`` in -127 to +127. A
-sample whose rounded value is -128 or below reads -127 (8'h81), and one of
-+128 or above reads +127 (8'h7F), so 8'h80 never appears. Release 1.0 gives
--128 (8'h80) for every sample whose rounded value is -128 or below. Every
-other code, the timing of ``dac_valid`` and ``dac_*``, and every register are
-the same in both releases. The ID register does not tell the two apart.
+Every code on ``dac_i`` and ``dac_q`` lies in -127 to +127. A sample whose
+rounded value is -128 or below reads -127 (8'h81), and one of +128 or above
+reads +127 (8'h7F), so 8'h80 never appears.
+
+The releases differ as follows. The ID register reads the same in all three.
+
+- Release 1.0 runs ``clk`` at 1.0 GHz and gives -128 (8'h80) for every
+  sample whose rounded value is -128 or below.
+- Release 1.1 runs ``clk`` at 1.0 GHz and has the symmetric range.
+- Release 2.0 runs ``clk`` at 1.2 GHz, has the symmetric range, and applies a
+  TAP write to the lane outputs one ``clk`` cycle later than releases 1.0
+  and 1.1 (see Outcomes where requests meet).
+
+Apart from these, the codes, the timing of ``dac_valid`` and ``dac_*`` in
+``clk`` cycles, and every register are the same in all three releases.
 
 Registers
 ---------
@@ -259,9 +268,10 @@ Writes while the lanes run:
    * - DELAY_k written while lane k is disabled
      - stored, and used from the lane's next start
    * - TAP_k_j written while lane k runs
-     - lane outputs from cycle s + 3 use the new tap; the lane's other taps
-       keep their values, so a tap set written over several accesses passes
-       through the mixed sets, each for at least 20 ``clk`` cycles
+     - lane outputs from cycle s + 4 use the new tap (s + 3 in releases 1.0
+       and 1.1); the lane's other taps keep their values, so a tap set
+       written over several accesses passes through the mixed sets, each for
+       at least 20 ``clk`` cycles
    * - ENABLE written while lanes run
      - all four bits change together in cycle s; a lane whose bit goes to
        1 starts with the sample at the pins in cycle s and zero history; a

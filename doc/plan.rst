@@ -8,7 +8,7 @@ phase with a short complex FIR, and combines the four into eight complex DAC
 samples per cycle with a 2x-oversampled synthesis bank. The chip carries two
 copies of the block, one for X and one for Y.
 
-The block is hardened flat in ASAP7 as the level ``cdpc``. It runs at 1.0 GHz
+The block is hardened flat in ASAP7 as the level ``cdpc``. It runs at 1.2 GHz
 at the SS corner (0.63 V, 100 C), holds about 50,000 placed cells and four
 ``fakeregfile_128x64`` SRAM macros. The statement of work sets the targets;
 this document turns them into rules that the model, the RTL and the testbench
@@ -71,7 +71,7 @@ widths below are wide enough for every input and coefficient.
      - polyphase branch sum
      - 31 (magnitude of y at most 766,430,160)
    * - o
-     - DAC code, rounded from y by 19 bits, saturated
+     - DAC code, rounded from y by 19 bits, saturated to -127 to +127
      - 8
 
 Rounding is to nearest with ties away from zero. Removing n bits from a value
@@ -80,7 +80,8 @@ v is
     round(v, n) = floor((v + 2^(n-1) - s) / 2^n), with s = 1 when v < 0, else 0
 
 so that -2.5 becomes -3 and 2.5 becomes 3. Saturation clamps to the range of
-the result width.
+the result width, except for the DAC code, whose range is symmetric (see
+Polyphase filter).
 
 The real part of one complex product lies within -32,640 to +32,640, but the
 imaginary part reaches +32,768 when both operands are -128 - j128, so products
@@ -151,7 +152,13 @@ and each branch uses only its own IDFT output. Even IDFT outputs are multiples
 of 512 and odd ones multiples of 2, which sets the resolution of y on each
 branch. The DAC code is
 
-    o_p = sat8(round(y_p, 19))
+    o_p = sat127(round(y_p, 19))
+
+where sat127 clamps to -127 to +127. The symmetric range came with release
+1.1 (see Releases). A branch sum that rounds to -128 or below
+gives -127 (8'h81), and +127 stays the positive limit, so the code -128
+(8'h80) never appears. A later stage can then negate any code without
+overflow, and the DAC's range stays centred on mid-scale.
 
 The 32 coefficients g[0..31] are a windowed-sinc low-pass prototype with its
 cutoff at half the bin spacing (1/16 of the output rate), a Kaiser window of
@@ -204,7 +211,7 @@ Stages
    * - stage
      - registers
      - sample of pin cycle n is here in cycle (D = 0)
-   * - input capture
+   * - input capture: samples and ``sc_valid``
      - 1
      - n + 1
    * - delay line: gather, SRAM write, SRAM read, lane select
@@ -213,8 +220,8 @@ Stages
    * - lane to FIR transport
      - 1
      - n + 8
-   * - FIR: products (carry save), tap sum (carry save), carry-propagate add
-       with rounding and saturation (lane output z)
+   * - FIR: products (carry save) from the lane's tap copy, tap sum (carry
+       save), carry-propagate add with rounding and saturation (lane output z)
      - 3
      - n + 11
    * - pair sums A, B, C, D
@@ -238,11 +245,24 @@ is 18 cycles at zero programmed delay, the same on all four lanes by
 construction. The limit is 20. The two transport registers carry the long
 wires from the SRAM channel to the FIRs and from the IDFT to the east branches.
 
+Two further registers shorten paths for the 833 ps period, and neither adds
+a stage for the samples:
+
+- Each lane captures ``sc_valid`` in a flop of its own beside its sample
+  flops, and zeroes an invalid sample after the capture, on its way to the
+  delay line. The pin then drives one flop per lane instead of 16
+  multiplexers, and no cycle at the ports changes.
+- Each FIR reads a registered copy of its lane's taps (the tap copy), loaded
+  every cycle on the lane clock, because the configuration registers sit at
+  the north edge. A TAP write therefore reaches the products one cycle later
+  than in release 1.x.
+
 Cycle-exact behaviour
 ~~~~~~~~~~~~~~~~~~~~~
 
-The reference model implements these equations as written. x_k(c) is the
-sample of lane k at the pins in cycle c, or zero if ``sc_valid`` is low in c.
+The reference model implements these equations, except for the timing of a
+TAP write (see Verification). x_k(c) is the sample of lane k at the pins in
+cycle c, or zero if ``sc_valid`` is low in c.
 
 1. Lane start. n0_k(c) is the first cycle of the run of cycles with EN_k = 1
    and R = 0 that contains cycle c - 1.
@@ -250,12 +270,12 @@ sample of lane k at the pins in cycle c, or zero if ``sc_valid`` is low in c.
    u_k(c) = x_k(s) if EN_k(c-1) = 1, R(c-1) = 0 and s >= n0_k, else 0,
    where s = c - 7 - D_k(c-4).
 3. Lane output, in cycle c:
-   z_k(c) = sat10(round(sum over j < TAPS of H_kj(c-3) u_k(c-4-j), 8)) if
+   z_k(c) = sat10(round(sum over j < TAPS of H_kj(c-4) u_k(c-4-j), 8)) if
    EN_k(c-1) = 1 and R(c-1) = 0, else 0.
 4. IDFT output, in cycle c: V_p(c) is the IDFT of z(c-3).
 5. DAC sample p, in cycle c:
    o_p(c) = 0 if R(c-1) = 1, else
-   sat8(round(sum over m < 4 of g[p+8m] V_p(c-4-m), 19)).
+   sat127(round(sum over m < 4 of g[p+8m] V_p(c-4-m), 19)).
 6. ``dac_valid`` in cycle c is ``sc_valid`` of cycle c - 18, and 0 if R was 1
    in any of the cycles c - 18 to c - 1.
 
@@ -320,8 +340,11 @@ switch cycle on, equations 2 and 3 use the new value.
   stale or intermediate value between them. The stream itself jumps by
   D_new - D_old samples. The FIR and polyphase history then mix the two streams for
   their length, as the equations say.
-- TAP_k_j. Products formed from cycle s on use the new tap, so lane outputs
-  from cycle s + 3 on use it.
+- TAP_k_j. The tap copy holds the new tap from cycle s + 1, so products
+  formed from cycle s + 1 on use it and lane outputs from cycle s + 4 on use
+  it. In release 1.x the lane outputs used it from cycle s + 3. A lane that is
+  stopped has no clock on its tap copy, but the copy is loaded at the first
+  edge after the lane starts, long before a sample reaches the products.
 - ENABLE. A lane enabled in cycle s starts with the sample at the pins in
   cycle s (n0 = s). A lane disabled in cycle s outputs zero from cycle s + 1.
 
@@ -355,8 +378,13 @@ come from the lane's gated clock.
 Idle is all lanes disabled with ``clk`` running, as during link bring-up and
 standby. Then ``dac_i`` and ``dac_q`` are zero, ``dac_valid`` follows
 ``sc_valid`` with the usual 18 cycles, and only the free-clock registers and
-the clock tree down to the gates switch. The specification's limit for
-standard-cell power in idle is 15% of full load.
+the clock tree down to the gates switch.
+
+Idle standard-cell power is reported in mW and as a percentage of full load,
+both at TT. It must stay within 15% of release 2.0's full-load standard-cell
+power and within 4.59 mW, which is 15% of release 1.0's 30.6 mW at full load.
+The fixed limit holds the standby budget, which is a fixed power, because a
+ratio alone would let idle power grow with the clock as full load does.
 
 Resets
 ------
@@ -431,10 +459,14 @@ Register port
 -------------
 
 The port is a level request with a one-cycle acknowledge, synchronous to
-``reg_clk``. The port captures ``csr_we``, ``csr_addr`` and ``csr_wdata`` in
-``reg_clk`` flops when it accepts a request, and holds them until the core's
-acknowledge has fallen again. It passes a four-phase request and acknowledge
-to the core domain through two-flop synchronizers, and only the captured flops
+``reg_clk``. The port decodes ``csr_addr`` in ``reg_clk``. When it accepts a
+request it captures ``csr_we``, ``csr_wdata`` and the decoded address, a
+one-hot select with one flop per register (22 at ``TAPS`` = 4), and holds
+them until the core's acknowledge has fallen again. An unused address selects
+nothing. The decode sits on the ``reg_clk`` side so that the core's write
+enables and read multiplexer start from a single flop each, which keeps the
+crossing paths short under their 833 ps bound. The port passes a four-phase
+request and acknowledge to the core domain through two-flop synchronizers, and only the captured flops
 cross, as data qualified by the synchronized request. ``csr_ack`` and
 ``csr_rdata`` come from ``reg_clk`` flops loaded when the synchronized
 acknowledge arrives. The registers live in the core domain, so that the
@@ -445,7 +477,8 @@ case. The interface notes give the protocol and the register map.
 Test
 ----
 
-Full scan: every flop is a scan flop except the reset synchronizers. There are
+Full scan: every flop is a scan flop except the reset synchronizers, and the
+spare flops are on no chain (see Spare cells). There are
 eight chains in the ``clk`` domain and one in the ``reg_clk`` domain, stitched
 by placement. No chain crosses a domain, and a bit synchronizer's first stage
 is followed in its chain by its own second stage, so that it feeds nothing
@@ -465,7 +498,7 @@ Clocks and budgets
    * - item
      - value
    * - ``clk``
-     - 1.0 GHz (1000 ps), setup uncertainty 30 ps, hold 10 ps
+     - 1.2 GHz (833 ps), setup uncertainty 30 ps, hold 10 ps
    * - ``reg_clk``
      - 200 MHz (5000 ps), asynchronous to ``clk``
    * - ``shift`` mode
@@ -485,15 +518,19 @@ Clocks and budgets
    * - drivers and loads
      - BUFx2 on every input, 4 fF on ``dac_*``, 2 fF elsewhere
    * - crossings and reset inputs
-     - set_max_delay of one ``clk`` period, hold side false
+     - set_max_delay of 833 ps (one functional ``clk`` period) in both
+       modes, hold side false
    * - clock tree
-     - insertion at most 350 ps, skew at most 80 ps, every corner and mode
+     - insertion at most 350 ps, skew at most 80 ps, slew at every tree pin
+       at most 60 ps, every corner and mode
 
-Port budgets count from the mean clock arrival at the registers. The
-``sc_*`` inputs leave 600 ps less the uncertainty and the capture setup for
-the input buffer and wire, so the input registers sit within a few microns of
-their pins. The ``dac_*`` outputs leave 500 ps for clock-to-output, output
-buffer and wire, so the output registers sit at the east edge. The ``csr_*``
+Port budgets count from the mean clock arrival at the registers, and they
+are absolute times, so the shorter period comes out of the block's share. The
+``sc_*`` inputs leave 433 ps, less the 30 ps uncertainty and the capture
+setup, for the input buffer and wire, so the input registers sit within a few
+microns of their pins and ``sc_valid`` drives one flop per lane. The
+``dac_*`` outputs leave 333 ps, less the uncertainty, for clock-to-output,
+output buffer and wire, so the output registers sit at the east edge. The ``csr_*``
 budgets stay inside ``reg_clk`` (3 ns of 5), because only captured flops
 cross. Every switching port has a buffer between the pin and its logic.
 
@@ -508,10 +545,18 @@ the core area less the macros. ASAP7 cells average about 0.126 um2 outside the
 flops, and a scan flop takes 0.3645 um2, so 50,000 cells with about 5,500
 flops need about 7,600 um2. At 54% and with four SRAMs of 8.36 um by 33.6 um
 (281 um2 each) the core is about 15,200 um2, or 104 um by 146 um at 1.4:1. The
-outline is computed by script from the scan netlist's cell area, and the SRAM
-positions are given as fractions of the core so that they follow it. At
-``TAPS`` = 4 the scan netlist has 7,231 um2 of cells and the core comes out at
-101.8 um by 142.6 um (run P2 in the run table).
+outline is computed by script from the scan netlist's cell area, spare cells
+included, and the SRAM positions are given as fractions of the core so that
+they follow it. In release 1.0 the scan netlist at ``TAPS`` = 4 had 7,231 um2
+of cells and the core came out at 101.8 um by 142.6 um (run P2 in the run
+table).
+
+Release 2.0 adds about 280 flops (256 in the tap copies, 16 more in the
+register select than in the address it replaces, and 4 for ``sc_valid``),
+about 100 um2, and the spare cells. That moves the estimate to about
+7,800 um2 of cells and 15,600 um2 of core. The die must stay at or under
+16,600 um2, 10% above release 1.0's 15,051.5 um2, which also leaves room for
+the larger cells that synthesis picks at 833 ps.
 
 Macros. Four SRAMs stacked in one column need 134 um of height and leave no
 channels, so they are placed in two facing pairs on the west side. Lanes 0
@@ -542,14 +587,49 @@ clocks, resets and test pins sit on the north edge.
 Layers. Signals use M1 to M7. M8 and M9 carry power only, and the block's
 supply pins are on M9.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells take about 1% of the standard-cell area, so that a small logic
+change can be made later in metal only. They are placed in groups in the
+floorplan stage, after the tap cells and before any of the design's cells,
+each on the free sites nearest its grid point, and fixed there. A group contains a
+tie-low cell, NAND2, NOR2, two inverters, AO21, OA21, AO22, XOR2, a buffer
+and a scan flop, all RVT, in 1.24 um2. AO22 with an inverter makes the
+two-input multiplexer that the kit lacks. Every input is tied low through the
+group's own tie cell, the flop's clock included, and every output is left
+open. The flop is on no scan chain and no clock net. Instances are named
+``spare_N_role`` (prefix ``spare_``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - area, in fractions of the core
+     - groups
+   * - whole core
+     - x 0 to 1, y 0 to 1, 6 columns by 8 rows
+     - 48
+   * - FIRs and bank
+     - x 0.4 to 0.9, y 0.1 to 0.9, 3 columns by 4 rows
+     - 12
+   * - SRAM pair channels
+     - one group in the middle of each channel
+     - 2
+
+The 62 groups take 77 um2. The second grid adds groups over the datapath.
+
 Power grid and IR drop
 ----------------------
 
 The grid runs from the M1 rails, doubled on M2 as in the kit's own grid,
 through straps on M5 to M9. The strap pitch is 2.7 um on M5, 5.4 um on M6 and
 M7 and 10.8 um on M8 and M9, set by the drop estimate at placement. Static IR
-drop is at most 3% per rail (19 mV at 0.63 V), with each SRAM at 3 mW at full
-load. A
+drop is at most 3% per rail (19 mV at 0.63 V), with each SRAM at 3.6 mW at
+full load. That is 3 mW at 1.0 GHz scaled to the access rate at 1.2 GHz, or
+5.7 mA per macro at 0.63 V. The SRAM has no power model, so the load and every
+drop figure that rests on it are estimates. The drop estimate at placement
+takes the same load, so the straps near the SRAM pairs are sized from it. A
 block at the chip level shares this limit with the chip's own grid, since the
 drops add, so the block is built well under it.
 
@@ -563,7 +643,10 @@ estimated on M5. An RVT tree would take about 365 ps at SS, over the 350 ps
 limit. The SRAM clock pins hang on the register tree, not on a macro tree of
 their own, and gated and free branches are balanced. Leaves hold at most 30
 sinks within 40 um, so that every clock pin sees an edge under the kit's
-60 ps. We aim for 300 ps of insertion and 60 ps of skew.
+60 ps. We aim for 300 ps of insertion and 60 ps of skew, and for an edge at
+least 5 ps under 60 ps at every tree pin at SS. Release 1.x left 0.7 ps at the
+bank's leaves, too little for a metal change near them (Nocera-CDPC design
+review, row 17).
 
 We measure insertion as the late arrival at the latest register, SRAM or
 clock-gate clock pin of a clock, and skew as the spread of the mean of early
@@ -582,26 +665,28 @@ Releases
 --------
 
 Release 1.0 saturates each DAC code to the full 8-bit range, -128 to +127.
-Release 1.1 makes the range symmetric, -127 to +127: a branch sum that rounds
-to -128 or below gives -127 (8'h81), and +127 stays the positive limit, so the
-code -128 (8'h80) never appears. A later stage can then negate any code
-without overflow, and the DAC's range stays centred on mid-scale. Rounding,
-the FIR's 10-bit lane outputs, the registers, the latency of 18 cycles on
-every lane, the throughput and every port are the same in both releases.
+Release 1.1 makes the range symmetric, -127 to +127 (see Polyphase filter),
+and changes nothing else. Both were signed off at 1.0 GHz. Each is rebuilt
+from its own commit with ``make signoff``, release 1.0 from 381ea4c and
+release 1.1 from 4b3c6e1.
 
-Release 1.1 is made as an ECO on the routed release 1.0 database, which keeps
-its RTL, constraints and flow. Its changes to this specification, the RTL, the
-model, the vectors and the testbench are one patch in ``eco/``, which the
-build applies to a copy of the sources. In the patched specification the DAC
-code of section Polyphase filter reads sat127 in place of sat8, and so does
-equation 5 of section Cycle-exact behaviour.
+Release 2.0 is the 1.2 GHz grade. It is built from the main line, whose RTL
+and model carry the symmetric range. Its function, ports, registers and ID
+value, reset rules, ``TAPS`` = 4 and the latency of 18 cycles on every lane
+are those of release 1.1, and every target other than the ``clk`` period
+keeps its absolute value. Release 2.0 changes the following:
 
-In the RTL the clamp is one more condition on each branch's code register: the
-code takes the limit when the rounded sum overflows or equals -128, and the
-negative limit is 8'h81. In the routed block the same function sits at the
-register's data inputs: bit 0 is set when bit 7 is high and bits 6 to 1 are
-low, which turns 8'h80 into 8'h81 and leaves every other code as it is. That
-takes two NOR3 and one AO31 for each of the sixteen code registers.
+- ``clk`` runs at 1.2 GHz, and the crossings are bounded by its period.
+- Each FIR reads a tap copy, so a TAP write reaches the lane outputs one
+  cycle later.
+- The register port decodes the address in ``reg_clk`` and passes a one-hot
+  select to the core.
+- Each lane captures ``sc_valid`` in its own flop, with no change at the
+  ports.
+- The floorplan places spare cells, and the die ceiling is 10% higher.
+- The IR analysis scales the SRAM load to the clock.
+- Idle power is held to a fixed power as well as to the ratio.
+- The clock tree aims for more slew margin at SS.
 
 Verification
 ------------
@@ -610,5 +695,19 @@ The reference model (``model/cdpc_model.py``) implements the equations of
 Cycle-exact behaviour with ``TAPS`` as a parameter. The top-level testbench is
 self-checking against the same equations and against vectors from the model.
 Its sustained workload run measures the output rate and the latency on each
-lane and gives the activity for power. Each review finding has its test or
-run in the design review table.
+lane and gives the activity for power. The model's vectors include branch
+sums that round to -129, -128, -127, +127 and +128 on every branch, for I and
+Q and at every ``TAPS``. The testbench fails any run in which a DAC sample
+reads -128, and the workload run ends with full-scale traffic that takes the
+branch sums past both limits. Each review finding has its test or run in the
+design review table.
+
+Release 2.0 is verified with release 1.1's testbench, unchanged. In equation
+3 the testbench and the model still read the taps of cycle c - 3, as in
+release 1.x. Every vector file writes its taps before its samples play, so
+the vectors are not affected. For a TAP write on a running lane the testbench
+finds the switch at s + 1, which lies inside the window that it searches
+(from the accepting ``reg_clk`` edge to ``csr_ack``). The testbench runs
+``reg_clk`` at five ``clk`` periods, 4.165 ns at 833 ps, and has no setting
+for it. This stays open, and the register port at 200 MHz is judged by
+sign-off's timing alone.

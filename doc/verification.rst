@@ -203,6 +203,116 @@ reset, and the stale-words proof shows that no such word reaches the lane
 select. The proof is mechanical. The step from it to the mutant is by
 inspection of the RTL and is not a proof.
 
+Register-port testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A second draw (seed 2) left survivors in the register port and the clock
+control. The register-port ones show only in the exact timing of an access,
+that is, the cycle in which it switches and the edge at which the port
+accepts it and captures its fields. ``cdpc_tb`` resolves each switch
+anywhere inside its window and holds the fields until ``csr_ack``, so it
+cannot see them. We answer them with a second testbench of ``cdpc``,
+``register_port_tb``. It runs
+``reg_clk`` at its specified 5.0 ns, asynchronous to ``clk`` at 0.832 ns, so
+the phase between the clocks moves by 8 ps in every ``reg_clk`` cycle and
+passes through every alignment about 13 times in a run. It drives and reads
+the ports only. Sign-off runs it beside ``cdpc_tb`` with seeds 1 and 2, which
+set the starting phase, and ``make check-register-port`` builds and runs it
+alone under Verilator. A run covers about 1,400 ``reg_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - checks
+   * - ``switch_cycle``
+     - each lane, started alone on a constant full-scale sample, gives its
+       first nonzero DAC sample 18 cycles after the switch and its last one
+       10 cycles after the disable
+   * - ``write_bits``
+     - a walking one through bits 0 to 31 of DELAY and TAP writes on all
+       four lanes, read back (DELAY above 500 as 500, TAP bits 31:16 as zero)
+   * - ``held_fields``
+     - ``csr_we``, ``csr_addr`` and ``csr_wdata`` changed half a cycle after
+       the accepting edge, on a read and on a write
+   * - ``core_wait``
+     - a write accepted in core reset, its fields changed while it waits; it
+       is acknowledged 3 to 5 cycles after R ends and lands on the reset
+       configuration
+   * - ``reset_accept``
+     - a write held through a register reset is accepted at the third edge
+       after ``reg_rst_n`` rises, its fields changed right after that edge;
+       no ``csr_ack`` in the reset, and ``csr_rdata`` zero after it
+   * - ``ack``, ``rdata_hold``, ``dac_valid``
+     - ``csr_ack`` one cycle wide, 3 to 8 cycles after the accepting edge;
+       ``csr_rdata`` held between acknowledges; ``dac_valid`` in every cycle
+
+The bench takes the switch cycle of an access as the cycle that begins at
+the third ``clk`` edge after the accepting ``reg_clk`` edge, which is what the
+two-flop request synchronizer gives (specification, section Register port).
+This is tighter than the window of the interface notes, so a port with a
+deeper synchronizer would fail ``switch_cycle`` while meeting the interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - answer
+   * - the second flop of the request synchronizer clocked on the falling
+       edge (seed 2, mutant 13)
+     - ``switch_cycle``: every switch comes one cycle early
+   * - the field capture's accept stuck at 1 (seed 2, mutant 93)
+     - ``held_fields``: a read returns zero once ``csr_we`` has changed;
+       ``core_wait`` also fails
+   * - the reset value of ``busy`` inverted (seed 2, mutant 109)
+     - ``reset_accept``: the held request is accepted one edge late, with the
+       changed fields
+   * - bit 3 of the lane 1 flush count inverted while the lane is disabled
+       (seed 2, mutant 96)
+     - not seen at the ports; clock-gating test, item ``flush``
+   * - bit 26 of the captured write data stuck at 0 (an earlier seed 2 draw)
+     - ``write_bits``: DELAY_2 reads 0 where 500 is due
+
+Mutant 96 keeps the lane 1 flush count from settling at zero, so the lane
+clock runs on after the flush and stops for only one cycle in 17. The flush
+itself still completes. The lane output is held at zero while the lane is
+disabled, and a restart reads neither the FIR history nor SRAM words from
+before it, so the extra edges reach no port. This is by inspection of the
+RTL and was not proved.
+
+Each of the five is written as a patch in ``tests/cases``.
+``make check-register-port-cases`` shows the bench failing on the four
+register-port patches at the items above, and the unpatched RTL passes
+``make check-register-port`` (seeds 1 and 2). The flush patch fails the
+clock-gating test at ``flush``. All five are registered as sign-off faults,
+but sign-off's fault check was not run on them. With the new bench, sign-off's
+function checks give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - survivors
+   * - seed 2
+     - 30 of 30
+     - 19 of 20
+     - 96
+   * - default
+     - 27 of 30, 1 proved equivalent
+     - 16 of 20, 1 proved equivalent
+     - 5, 7, 10, 92, 103, 106, 110
+
+At a release only ``cdpc_tb`` counts, and the seed 2 draw then stays at 29 of
+30 and 17 of 20. Both runs reach 100% of lines (260 of 260) and 98.8% of
+branches (80 of 81). The default draw's survivors are those of release run R1
+in the table above, apart from 106 (``~reset`` taken as 1 in the lane 3
+delay line's ``running``) and 110 (``enable[k] | reset`` stuck at 1 in the
+lane gate enable), which were not examined. The bench item for the
+``reg_clk`` period stays open, because sign-off judges the applied clock
+periods on ``cdpc_tb`` alone.
+
 Release 1.1
 -----------
 
@@ -234,11 +344,12 @@ below. Coverage of the copy is 100% of lines and 98.7% of branches.
 Weaknesses
 ----------
 
-- A second mutant draw left five survivors that no test catches, all in
-  logic that release 1.1 does not change: bit 26 of the captured write data
-  stuck at 0 (a walking one through DELAY bits 9 to 31 would catch it), the
-  request synchronizer clocked on the wrong edge, the address capture's
-  accept stuck at 1, the flush length, and the reset value of ``busy``.
+- The seed 2 draw of release 1.1 left five survivors in control logic that
+  release 1.1 does not change. Written as patches, four of them fail the
+  register-port testbench (section Mutants and coverage). The fifth, a lane
+  flush count that never settles (mutant 96 of the main line's seed 2 draw),
+  is seen only by the clock-gating test, which reads the gated clocks inside
+  the design. No port shows it.
 - The boundary case aims at the rounded values. It does not aim at the exact
   ties at -128.5, -127.5 and +127.5, which the model's own tests cover.
 - The patched bench reads its vectors from ``build/eco1/src``, so it runs from

@@ -108,6 +108,7 @@ proc report_stage_figures {reports extra} {
   global timing_corners
   report_checks -path_delay max -fields {fanout cap slew} -digits 1 > ${reports}_paths.rpt
   report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> ${reports}_paths.rpt
+  report_path_classes ${reports}_classes.rpt
 
   set figures [list \
     wns_ps [worst_slack SS max] \

@@ -29,10 +29,34 @@ proc read_constraints {} {
   }
 }
 
+# Spare flops have their clock pins tied low, so check_setup lists them as unclocked. Nothing else may be listed.
 proc check_constraints {} {
+  global spare_prefix
   tee -variable report [list check_setup -verbose]
-  if {[string trim $report] ne ""} {
-    error "constraints: check_setup is not clean"
+  set section ""
+  set left {}
+  set spares 0
+  foreach line [split [string trim $report] \n] {
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+      set section unclocked
+      continue
+    }
+    if {[string match Warning:* $line]} {
+      set section other
+    }
+    if {$section eq "unclocked" && [regexp "^\\s+$spare_prefix\\d+_flop/CLK\$" $line]} {
+      incr spares
+      continue
+    }
+    if {$line ne ""} {
+      lappend left $line
+    }
+  }
+  if {[llength $left]} {
+    error "constraints: check_setup is not clean: [lindex $left 0]"
+  }
+  if {$spares} {
+    puts "constraints: check_setup lists only the $spares spare flops' tied clock pins"
   }
 }
 
@@ -133,3 +157,56 @@ proc write_stage {odb} {
   write_db $odb
   puts "wrote $odb"
 }
+
+# Worst setup slack by endpoint class, so that runs can be compared by the part of the design that limits them.
+set path_classes {
+  {FIR products} {^u_lane\d\.u_fir\.tap\[\d\]\.part\[\d\]\.(sum|carry)}
+  {FIR tap sum and rounding} {^u_lane\d\.u_fir\.component\[\d\]\.}
+  {FIR tap copy and history} {^u_lane\d\.u_fir\.}
+  {SRAM pins} {u_macro/}
+  {delay line} {^u_lane\d\.u_delay_line\.}
+  {lane capture and transport} {^u_lane\d\.}
+  {IDFT} {^u_bank\.u_idft\.}
+  {clamp into code registers} {^u_bank\.u_branch\d\.code_}
+  {polyphase branches} {^u_bank\.u_branch\d\.}
+  {configuration registers} {^u_config\.}
+  {register port} {^u_csr_}
+  {clock gating control} {^u_clock_control\.}
+  {valid pipeline} {^u_valid_pipe\.}
+  {output ports} {^(dac_|csr_|scan_out)}
+}
+
+proc report_path_classes {file} {
+  global path_classes
+  set worst {}
+  set count {}
+  set failing {}
+  foreach pin [concat [get_pins -of_objects [all_registers] -filter "direction == input"] [all_outputs]] {
+    set name [get_full_name $pin]
+    if {[regexp {/(CLK|SE|SI|rclk|wclk)$} $name]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack > 1e6} continue
+    foreach {class pattern} $path_classes {
+      if {![regexp $pattern $name]} continue
+      if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+        dict set worst $class [list $slack $name]
+      }
+      dict incr count $class
+      if {$slack < 0} {
+        dict incr failing $class
+      }
+      break
+    }
+  }
+  set channel [open $file w]
+  foreach {class pattern} $path_classes {
+    if {![dict exists $worst $class]} continue
+    lassign [dict get $worst $class] slack name
+    set line [format "%-28s endpoints %5d failing %4d worst %7.1f ps at %s" $class [dict get $count $class] \
+      [expr {[dict exists $failing $class] ? [dict get $failing $class] : 0}] $slack $name]
+    puts "class $line"
+    puts $channel $line
+  }
+  close $channel
+}
+

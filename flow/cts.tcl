@@ -114,6 +114,87 @@ foreach inst [lsort -unique [lmap iterm [dict keys $sram_clocks] { $iterm getIns
 read_built_constraints
 estimate_parasitics -placement
 report_clock_figures clk $repair_corners
+
+# SLEW MARGIN
+# The builder leaves a few nets, mostly upper-level nets that span the bank, with a slow edge at their farthest loads.
+# Such a net's buffer is cloned, and the clone takes the loads on the far side of the net's middle. Both stay at the
+# same level of the tree, so skew holds, and the clone's load on the net above is checked in the next round.
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+proc split_clock_net {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getBBox]] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+
+  set clone [odb::dbInst_create [block] [$driver getMaster] [$driver getName]_split]
+  set clone_net [odb::dbNet_create [block] [$net getName]_split]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach load [lrange $loads $half end] {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  foreach {inst part} [list $driver [lrange $loads 0 [expr {$half - 1}]] $clone [lrange $loads $half end]] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 0 }]] / double([llength $part]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $part { lindex $load 1 }]] / double([llength $part]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set slow {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [$driver getName]]} continue
+    set slew [clock_net_slew $net]
+    if {$slew > $clock_slew_target} {
+      lappend slow $net
+      puts [format "clock slew: round %d, %s at %.1f ps" $round [$net getName] $slew]
+    }
+  }
+  if {![llength $slow]} break
+  # A batch of edits left stale slews behind in the timer, so each split is estimated and read before the next.
+  foreach net $slow {
+    split_clock_net $net
+    estimate_parasitics -placement
+    puts [format "clock slew: %s split, now %.1f ps" [$net getName] [clock_net_slew $net]]
+  }
+}
+if {[llength $slow]} {
+  error "clock tree: [llength $slow] nets still over $clock_slew_target ps after four rounds"
+}
+estimate_parasitics -placement
+report_clock_figures clk $repair_corners
 detailed_placement
 estimate_parasitics -placement
 

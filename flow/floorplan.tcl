@@ -14,7 +14,20 @@ set growth 0.0
 foreach {inst target} [scan_swaps] {
   set growth [expr {$growth + [master_area $target] - [master_area [$inst getMaster]]}]
 }
-set scan_cell_area [expr {[standard_cell_area] + $growth}]
+set db [ord::get_db]
+set spare_masters [list [$db findMaster $spare_tie]]
+foreach {role name} $spare_group {
+  lappend spare_masters [$db findMaster $name]
+}
+set spare_group_area [tcl::mathop::+ {*}[lmap master $spare_masters { master_area $master }]]
+set spare_group_count [expr {$spare_channels * [llength [dict keys $pair_centre]]}]
+foreach {grid shape} $spare_grids {
+  incr spare_group_count [expr {[dict get $shape columns] * [dict get $shape rows]}]
+}
+set spare_area [expr {$spare_group_count * $spare_group_area}]
+set scan_cell_area [expr {[standard_cell_area] + $growth + $spare_area}]
+puts [format "spare cells: %d groups of %.2f um2, %.1f um2, %.2f%% of the standard-cell area" \
+  $spare_group_count $spare_group_area $spare_area [expr {100 * $spare_area / $scan_cell_area}]]
 set macro_total [macro_area]
 set core_target [expr {$scan_cell_area / $utilization + $macro_total}]
 
@@ -101,6 +114,104 @@ foreach inst $macros {
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# SPARE CELLS
+# Groups go down before the design's cells, fixed, each on the free sites nearest its grid point, and stay off the scan
+# chains and the clock tree.
+set occupied {}
+foreach inst [[block] getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set halo [expr {[[$inst getMaster] isBlock] ? [dbu $macro_halo] : 0}]
+  lappend occupied [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+    [expr {[$box yMax] + $halo}]]
+}
+
+proc free_span {left bottom right top} {
+  global occupied
+  foreach box $occupied {
+    lassign $box x0 y0 x1 y1
+    if {$left < $x1 && $x0 < $right && $bottom < $y1 && $y0 < $top} {
+      return $x1
+    }
+  }
+  return ""
+}
+
+set spare_width 0
+foreach master $spare_masters {
+  incr spare_width [$master getWidth]
+}
+set site_dbu [$row_site getWidth]
+set row_dbu [$row_site getHeight]
+
+proc place_spare_group {index x y} {
+  global core spare_prefix spare_tie spare_group spare_width site_dbu row_dbu occupied
+  set row [expr {round(([dbu $y] - [$core yMin]) / double($row_dbu))}]
+  set row [expr {max(0, min($row, [$core dy] / $row_dbu - 1))}]
+  set bottom [expr {[$core yMin] + $row * $row_dbu}]
+  set left [expr {[$core xMin] + $site_dbu * round(([dbu $x] - [$core xMin] - $spare_width / 2) / double($site_dbu))}]
+  set left [expr {max([$core xMin], $left)}]
+  while 1 {
+    if {$left + $spare_width > [$core xMax]} {
+      error "floorplan: no room for spare group $index in the row at [microns $bottom] um"
+    }
+    set blocked [free_span $left $bottom [expr {$left + $spare_width}] [expr {$bottom + $row_dbu}]]
+    if {$blocked eq ""} break
+    set left [expr {[$core xMin] + $site_dbu * int(ceil(($blocked - [$core xMin]) / double($site_dbu)))}]
+  }
+  lappend occupied [list $left $bottom [expr {$left + $spare_width}] [expr {$bottom + $row_dbu}]]
+
+  # Odd rows are flipped, as the placer flips them.
+  set orientation [expr {$row % 2 ? "MX" : "R0"}]
+  set base $spare_prefix$index
+  set tie [odb::dbInst_create [block] [[ord::get_db] findMaster $spare_tie] ${base}_tie]
+  set net [odb::dbNet_create [block] ${base}_low]
+  [$tie findITerm L] connect $net
+  set x $left
+  foreach inst [concat [list $tie] [lmap {role name} $spare_group {
+    odb::dbInst_create [block] [[ord::get_db] findMaster $name] ${base}_$role
+  }]] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      }
+    }
+    $inst setOrient $orientation
+    $inst setLocation $x $bottom
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
+  }
+}
+
+set spare_index 0
+foreach {grid shape} $spare_grids {
+  lassign [dict get $shape x] x_from x_to
+  lassign [dict get $shape y] y_from y_to
+  set columns [dict get $shape columns]
+  set rows [dict get $shape rows]
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set x [expr {$core_left + $core_width * ($x_from + ($x_to - $x_from) * ($column + 0.5) / $columns)}]
+      set y [expr {$core_bottom + $core_height * ($y_from + ($y_to - $y_from) * ($row + 0.5) / $rows)}]
+      place_spare_group $spare_index $x $y
+      incr spare_index
+    }
+  }
+}
+# The channel between the two SRAMs of a pair
+foreach half [dict keys $pair_centre] {
+  for {set group 0} {$group < $spare_channels} {incr group} {
+    set x [expr {$core_left + ($macro_width + $east_offset) / 2}]
+    set y [expr {$core_bottom + [dict get $pair_centre $half] * $core_height + ($group - ($spare_channels - 1) / 2.0) * 4}]
+    place_spare_group $spare_index $x $y
+    incr spare_index
+  }
+}
+if {$spare_index != $spare_group_count} {
+  error "floorplan: $spare_index spare groups placed, $spare_group_count planned"
+}
+puts "spare cells: $spare_index groups placed"
 
 # PINS
 proc place_row {names layer edge from to} {

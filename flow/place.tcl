@@ -81,11 +81,12 @@ proc output_net {inst} {
   return [$iterm getNet]
 }
 
-# Units of a chain: a flop, or a bit synchronizer's first stage with its second right behind it.
+# Units of a chain: a flop, or a bit synchronizer's first stage with its second right behind it. Spare flops stay off.
 set domains {}
 foreach inst [[block] getInsts] {
   if {[$inst findITerm SI] eq "NULL"} continue
   set name [$inst getName]
+  if {[string match $spare_prefix* $name]} continue
   if {[string match *.u_second $name] && [[block] findInst [string range $name 0 end-6]first] ne "NULL"} continue
   set members [list $inst]
   if {[string match *.u_first $name]} {
@@ -198,6 +199,7 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 > ${reports}_paths.rpt
+report_path_classes ${reports}_classes.rpt
 set cells 0
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {

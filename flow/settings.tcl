@@ -33,6 +33,30 @@ set pin_sides {
 }
 set pin_layers {west M6 east M4 north M5}
 
+# SPARE CELLS
+# One group builds a small logic change. The kit has no two-input multiplexer, so the AND-OR with an inverter stands in.
+set spare_prefix spare_
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_group {
+  nand NAND2x1_ASAP7_75t_R
+  nor NOR2x1_ASAP7_75t_R
+  inv0 INVx1_ASAP7_75t_R
+  inv1 INVx1_ASAP7_75t_R
+  ao AO21x1_ASAP7_75t_R
+  oa OA21x2_ASAP7_75t_R
+  mux AO22x1_ASAP7_75t_R
+  xor XOR2x1_ASAP7_75t_R
+  buf BUFx2_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
+# Grids in fractions of the core, a group at the centre of each grid cell. The second grid doubles the density over the
+# FIRs and the bank, east of the SRAM pairs.
+set spare_grids {
+  core {x {0 1} y {0 1} columns 6 rows 8}
+  datapath {x {0.4 0.9} y {0.1 0.9} columns 3 rows 4}
+}
+set spare_channels 1                    ;# one group in the middle of each SRAM pair's channel
+
 # POWER GRID
 set supply_layer M9
 set strap_layers {
@@ -42,7 +66,7 @@ set strap_layers {
   M8 {width 1.6 spacing 0.4 pitch 10.8 offset 2.0}
   M9 {width 1.6 spacing 0.4 pitch 10.8 offset 2.0}
 }
-set macro_power_mw 3.0
+set macro_power_mw 3.6                 ;# 3 mW at 1.0 GHz, scaled to the access rate at 1.2 GHz
 set input_activity 0.5                  ;# random samples at full load
 set drop_limit_pct 3.0
 
@@ -71,12 +95,13 @@ set clock_cluster_size 30
 set clock_cluster_diameter 40          ;# um
 set clock_wire_layer M5
 set clock_routing_layers M4-M7
+set clock_slew_target 50                ;# ps at SS on placement parasitics, which read about 4 ps over the routed slew
 
 # TIMING REPAIR
 set repair_corners {SS FF}
 set report_corners {SS FF TT}
 set setup_margin 5
-set hold_margin 15                      ;# ps; routed hold came out 7 ps under the estimate at global route
+set hold_margin 20                      ;# ps; routed hold came out 7 ps under the estimate at global route, and faster cells cut it
 
 # ROUTING
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

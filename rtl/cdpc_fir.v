@@ -184,22 +184,33 @@ generate
       end
     end
 
-    reg [WIDTH-1:0] sum;
-    reg [WIDTH-1:0] carry;
+    // The fraction byte is added in this stage, which has room for it, and
+    // only its carry and the two facts that the rounding needs go on.
+    wire [WIDTH-1:0] tree_sum = tree[start(TERMS, TERM_LEVELS)];
+    wire [WIDTH-1:0] tree_carry = tree[start(TERMS, TERM_LEVELS)+1];
+    wire [8:0]       fraction = {1'b0, tree_sum[7:0]} + {1'b0, tree_carry[7:0]};
+
+    reg [WIDTH-9:0] sum;
+    reg [WIDTH-9:0] carry;
+    reg             fraction_carry;
+    reg             half;          // fraction of one half or more
+    reg             above_half;    // fraction of more than one half
 
     always @(posedge clock) begin
-      sum <= tree[start(TERMS, TERM_LEVELS)];
-      carry <= tree[start(TERMS, TERM_LEVELS)+1];
+      sum <= tree_sum[WIDTH-1:8];
+      carry <= tree_carry[WIDTH-1:8];
+      fraction_carry <= fraction[8];
+      half <= fraction[7];
+      above_half <= fraction[7] & (|fraction[6:0]);
     end
 
-    // Finish the tap sum here, with the rounding, so that its own stage
-    // holds only the carry-save tree.
-    wire [WIDTH-1:0] total = sum + carry;
-
-    // A fraction of exactly one half rounds up only for positive sums,
-    // which takes ties away from zero.
-    wire             round = total[7] & (~total[WIDTH-1] | (|total[6:0]));
-    wire [WIDTH-9:0] rounded = total[WIDTH-1:8] + {{(WIDTH-9){1'b0}}, round};
+    // Finish the tap sum here, with the rounding. Both candidates are added
+    // at once, and the sign picks one: a fraction of exactly one half rounds
+    // up only for positive sums, which takes ties away from zero.
+    wire [WIDTH-9:0] truncated = sum + carry + {{(WIDTH-9){1'b0}}, fraction_carry};
+    wire [WIDTH-9:0] raised = sum + carry + {{(WIDTH-10){1'b0}}, fraction_carry, ~fraction_carry};
+    wire             round = above_half | (half & ~truncated[WIDTH-9]);
+    wire [WIDTH-9:0] rounded = round ? raised : truncated;
     wire [9:0]       value;
 
     if (WIDTH == 17) begin : extend

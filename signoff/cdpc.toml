@@ -35,6 +35,38 @@ patch = "tests/cases/stale_words_fill_reset.patch"
 command = "make check-stale-words"
 says = "FAIL stale_words:"
 
+[[fault]]
+patch = "tests/cases/lane_flush_bit3.patch"
+command = "make check-clock-gating"
+says = "FAIL flush: lane 1 passed"
+
+[[fault]]
+patch = "tests/cases/register_port_write_data_bit26.patch"
+command = "make check-register-port"
+says = "FAIL write_bits: register 18 reads 00000000"
+
+[[fault]]
+patch = "tests/cases/register_port_request_sync_edge.patch"
+command = "make check-register-port"
+says = "FAIL switch_cycle: lane 0 enabled"
+
+[[fault]]
+patch = "tests/cases/register_port_capture_accept.patch"
+command = "make check-register-port"
+says = "FAIL held_fields: register 20 reads 00000000"
+
+[[fault]]
+patch = "tests/cases/register_port_busy_reset.patch"
+command = "make check-register-port"
+says = "FAIL reset_accept: register 10 reads 00000000"
+
+# EXTRA BENCH
+# reg_clk runs at its own 5.0 ns here, asynchronous to clk.
+[[extra_bench]]
+top = "register_port_tb"
+files = ["tests/register_port/register_port_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -298,7 +298,11 @@ if {$chain != 9 || [llength [dict get $lengths clk]] != 8 || [llength [dict get 
   fail chains "the settings plan $scan_chains, not eight chains on clk and one on reg_clk"
 }
 foreach inst [$placed getInsts] {
-  if {[$inst findITerm SI] ne "NULL" && ![dict exists $on_chain [$inst getName]]} {
+  if {[$inst findITerm SI] eq "NULL"} continue
+  set spare [string match $spare_prefix* [$inst getName]]
+  if {$spare && [dict exists $on_chain [$inst getName]]} {
+    fail chains "spare [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+  } elseif {!$spare && ![dict exists $on_chain [$inst getName]]} {
     fail chains "[$inst getName] is on no chain"
   }
 }
@@ -309,6 +313,10 @@ if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] 
 if {$failures == $before} {
   pass chains "clk $clk_lengths, reg_clk [dict get $lengths reg_clk]"
 }
+
+# SPARE CELLS
+set spare_block $placed
+source tests/spare_cells/spare_cells.tcl
 
 # LAYERS
 set before $failures

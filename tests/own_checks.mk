@@ -9,7 +9,7 @@ CHECK_PARASITICS ?= build/signoff/cdpc/parasitics
 .PHONY: own-checks own-checks-cases
 .PHONY: check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-clock-gating
 .PHONY: check-scan-shift-cases check-four-state-cases check-clock-tree-cases check-vt-mix-cases check-idle-power-cases
-.PHONY: check-clock-gating-cases check-stale-words check-stale-words-cases
+.PHONY: check-clock-gating-cases check-stale-words check-stale-words-cases check-spare-cells check-spare-cells-cases
 
 check-scan-shift:
 	@mkdir -p $(CHECKS_DIR)/logs
@@ -39,9 +39,14 @@ check-stale-words:
 	@mkdir -p $(CHECKS_DIR)/logs
 	set -o pipefail; tests/delay_line/check.sh $(CHECKS_DIR)/stale_words | tee $(CHECKS_DIR)/logs/stale_words.log
 
+check-spare-cells:
+	@mkdir -p $(CHECKS_DIR)/logs
+	set -o pipefail; DATABASE=$(CHECK_ODB) LIST=$(CHECKS_DIR)/spare_cells.txt openroad -no_init -threads 1 -exit \
+	  tests/spare_cells/check.tcl 2>&1 | tee $(CHECKS_DIR)/logs/spare_cells.log
+
 # All of them run even when one fails, so that one table holds every result; the target fails afterwards.
 OWN_CHECKS = check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-clock-gating \
-  check-stale-words
+  check-stale-words check-spare-cells
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(OWN_CHECKS_MK) $$check || failed="$$failed $$check"; done; \
 	  { echo "database $(CHECK_ODB)"; grep -h "^RESULT" $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/logs/$(subst -,_,$(check:check-%=%)).log); } \
@@ -78,6 +83,10 @@ IDLE_POWER = DATABASE=$(CHECK_ODB) WORKLOAD_VCD=$(CHECKS_DIR)/idle_power/workloa
   SCOPE=power_tb/bench/dut SPEF=$(CHECK_PARASITICS)/TT.spef
 check-idle-power-cases:
 	$(call expect_failure,idle_power_swapped,$(IDLE_POWER) CASE=tests/cases/idle_power_swapped.tcl openroad -no_init -threads 1 -exit tests/idle_power/power.tcl,ratio:)
+	$(call expect_failure,idle_power_swapped_mw,$(IDLE_POWER) CASE=tests/cases/idle_power_swapped.tcl openroad -no_init -threads 1 -exit tests/idle_power/power.tcl,idle_mw:)
+
+check-spare-cells-cases:
+	$(call expect_failure,spare_cells_untied,DATABASE=$(CHECK_ODB) CASE=tests/cases/spare_cells_untied.tcl openroad -no_init -threads 1 -exit tests/spare_cells/check.tcl,spares:)
 
 check-clock-gating-cases:
 	$(call expect_failure,clock_gating_test_enable,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_test_enable tests/cases/clock_gating_test_enable.patch,test_enable: lane 0)

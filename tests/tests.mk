@@ -28,7 +28,26 @@ ci-function:
 	signoff run signoff/cdpc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # OWN TESTS OF THE RTL
-ci-gating: check-clock-gating check-clock-gating-cases check-stale-words check-stale-words-cases
+ci-gating: check-clock-gating check-clock-gating-cases check-stale-words check-stale-words-cases \
+  check-register-port check-register-port-cases
+
+# REGISTER PORT
+REGISTER_PORT_DIR ?= build/register-port-tests
+
+.PHONY: check-register-port check-register-port-cases
+check-register-port:
+	@mkdir -p $(REGISTER_PORT_DIR)
+	tests/register_port/check.sh $(REGISTER_PORT_DIR)/clean
+
+check-register-port-cases:
+	$(call expect_failure,register_port_write_data_bit26,tests/register_port/check.sh $(REGISTER_PORT_DIR)/write_data_bit26 \
+	  tests/cases/register_port_write_data_bit26.patch,write_bits:)
+	$(call expect_failure,register_port_request_sync_edge,tests/register_port/check.sh $(REGISTER_PORT_DIR)/request_sync_edge \
+	  tests/cases/register_port_request_sync_edge.patch,switch_cycle:)
+	$(call expect_failure,register_port_capture_accept,tests/register_port/check.sh $(REGISTER_PORT_DIR)/capture_accept \
+	  tests/cases/register_port_capture_accept.patch,held_fields:)
+	$(call expect_failure,register_port_busy_reset,tests/register_port/check.sh $(REGISTER_PORT_DIR)/busy_reset \
+	  tests/cases/register_port_busy_reset.patch,reset_accept:)
 
 # FLOW THROUGH PLACEMENT
 ci-flow: place

@@ -115,7 +115,13 @@ proc clock_source {iterm} {
 # Register and SRAM clock pins in every mode; in idle, the gates' clock pins too, as the ends of the running tree.
 # A gate sits above its branch, so its clock pin leads the registers by the branch's own delay: it counts towards
 # insertion but not towards skew.
-set sinks [all_registers -clock_pins]
+# Spare flops have their clock pins tied low and are no sinks.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match spare_* [get_full_name $pin]]} {
+    lappend sinks $pin
+  }
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach port [get_lib_pins [[$inst getMaster] getName]/*] {

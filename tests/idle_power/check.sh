@@ -18,8 +18,9 @@ timeout 3600 verilator --binary --timing --trace --trace-underscore -Wno-fatal -
 
 # BENCH RUNS
 # Each run goes once in full, which must pass and gives the window, and once more to dump the window alone.
+period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 simulate() {
-  timeout 3600 $work/obj/power_sim "${@:2}" +period_ns=1.0 > $work/$1.log 2>&1 || true
+  timeout 3600 $work/obj/power_sim "${@:2}" +period_ns=$period_ns > $work/$1.log 2>&1 || true
 }
 window() {
   sed -n "s/^FIGURE $2 \([0-9]*\)$/\1/p" $work/$1.log

@@ -1,4 +1,6 @@
 set ratio_limit_pct 15.0
+# The standby budget is a fixed power: 15% of release 1.0's full-load standard-cell power of 30.6 mW.
+set idle_limit_mw 4.59
 set annotation_floor_pct 95.0
 set corner TT
 
@@ -99,7 +101,10 @@ set ratio [expr {100.0 * [dict get $power idle] / [dict get $power workload]}]
 if {$ratio > $ratio_limit_pct} {
   fail ratio [format "idle takes %.1f%% of full load, over %.0f%%" $ratio $ratio_limit_pct]
 }
-puts [format "RESULT idle_power %s ratio_pct %.2f idle_mw %.3f workload_mw %.3f corner %s%s" \
-  [expr {$failures ? "FAIL" : "PASS"}] $ratio [dict get $power idle] [dict get $power workload] $corner \
+if {[dict get $power idle] > $idle_limit_mw} {
+  fail idle_mw [format "idle takes %.3f mW, over %.2f mW" [dict get $power idle] $idle_limit_mw]
+}
+puts [format "RESULT idle_power %s ratio_pct %.2f idle_mw %.3f idle_limit_mw %.2f workload_mw %.3f corner %s%s" \
+  [expr {$failures ? "FAIL" : "PASS"}] $ratio [dict get $power idle] $idle_limit_mw [dict get $power workload] $corner \
   [expr {$estimate ? " estimate" : ""}]]
 exit [expr {$failures ? 1 : 0}]

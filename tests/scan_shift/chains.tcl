@@ -152,14 +152,24 @@ dict for {chain flops} $members {
   }
 }
 
+# Spare flops stay off the chains, with their scan inputs tied; every other scan flop is on one.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} continue
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $on_chain [$inst getName]]} {
+      fail chains "spare [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+    }
+    continue
+  }
   incr scan_flops
   if {![dict exists $on_chain [$inst getName]]} {
     fail chains "[$inst getName] is on no chain"
   }
 }
+puts "scan flops $scan_flops on chains, spare flops $spare_flops off them"
 if {$scan_flops == 0} {
   fail chains "the database holds no scan flops"
 }

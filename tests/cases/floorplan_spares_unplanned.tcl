@@ -1,0 +1,2 @@
+source flow/settings.tcl
+dict set spare_grids core columns 7
