@@ -17,7 +17,7 @@ SYNTH_ODB = $(FLOW_DIR)/results/asap7/cdpc/base/1_synth.odb
 FLOW_TCL = flow/common.tcl flow/settings.tcl
 CONSTRAINTS = constraints/flow.sdc constraints/cdpc.sdc
 
-.PHONY: synth floorplan pdn scan place cts global_route route eco recover final gds views signoff FORCE
+.PHONY: synth floorplan pdn scan place cts global_route route eco recover final gds spare-picture views signoff FORCE
 FORCE:
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that changes, so that stages rerun on content,
@@ -77,6 +77,19 @@ $(1)/final.gds: $(1)/final.odb
 endef
 $(eval $(call gds,$(FLOW_DIR)))
 gds: $(FLOW_DIR)/final.gds
+
+# The routed block with its spare cells boxed in red, for the run record.
+$(FLOW_DIR)/spare_cells.png: $(FLOW_DIR)/final.gds flow/spare_picture.py
+	klayout -zz -rd gds=$(FLOW_DIR)/final.gds -rd def_path=$(FLOW_DIR)/final.def -rd image=$@ -rd prefix=spare_ \
+	  -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -r flow/spare_picture.py
+spare-picture: $(FLOW_DIR)/spare_cells.png
+
+# The run records' pictures, reduced to a small palette.
+.PHONY: pictures
+pictures: $(FLOW_DIR)/final.gds $(FLOW_DIR)/spare_cells.png
+	convert $(FLOW_DIR)/place.png -resize 600x -colors 64 PNG8:runs/placement.png
+	convert $(FLOW_DIR)/final.png -resize 600x -colors 64 PNG8:runs/layout.png
+	convert $(FLOW_DIR)/spare_cells.png -colors 16 PNG8:runs/spare-cells.png
 
 # VIEWS
 # Each corner's parasitics and timing model come from a session with that corner alone, and the first corner's session

@@ -204,9 +204,10 @@ has been made yet.
        macro at 0.63 V instead of 4.8 mA, so a drop of 2.6% near the SRAM
        pairs at 3 mW would be about 3.1% at 3.6 mW, over the 3% limit.
      - serious
-     - The limits take 3.6 mW per SRAM, and the straps near the SRAM pairs
-       are sized from it. The figure is an estimate, because the SRAM has
-       no power model.
+     - The limits take 3.6 mW per SRAM, and the flow's own drop estimate at
+       placement uses the same load, so the straps of release 1.x are judged
+       at it. The figure is an estimate, because the SRAM has no power
+       model.
      - sign-off's ir check on the routed release 2.0 block, at 3.6 mW per
        SRAM
    * - 21

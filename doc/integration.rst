@@ -8,39 +8,76 @@ nothing inside. The ports and registers are tabled in the Nocera-CDPC
 interface notes, and the behaviour behind them is in the Nocera-CDPC
 specification.
 
-Every figure below names the run that made it. Run F3 is the final routed
-run. Its sign-off run gives SIGNOFF PASS in ``func`` and ``shift`` mode, with
-29 checks passing and five not applicable. Release run R1, ``make signoff`` from a clean
-checkout of the same scripts, gave the same figures, as the Release run
-record shows.
+These notes describe release 2.0, the 1.2 GHz grade. Every figure names the
+run that made it. Run F4 is release 2.0's first full pass, from the flow and
+RTL of commit e0c13fe. In its sign-off run the timing, clock, layout and
+equivalence checks pass in ``func`` and ``shift`` mode. Sign-off still gives
+no SIGNOFF PASS on F4, because three checks stay open on one cause. The
+fixed testbench runs ``reg_clk`` at five ``clk`` periods (4.14 or 4.18 ns)
+where ``func`` signs off 5.0 ns, the bench check lists that period, the
+power check refuses the workload for it, and the IR check has no power to
+work from. The project's own power and drop checks stand in (section
+Power). Releases 1.0 and 1.1 ran at 1.0 GHz and are rebuilt from their own
+commits (381ea4c and 4b3c6e1) with ``make signoff``.
 
-Release 1.1
------------
+Changes for integration in release 2.0
+--------------------------------------
 
-Release 1.1 changes one function: every code on ``dac_i`` and ``dac_q`` lies
-in -127 to +127, so the code 8'h80 never reaches the serializer interface.
-It is an ECO on the routed release 1.0 database, and for integration it
-changes the following:
+- ``clk`` runs at 1.2 GHz (833 ps). ``reg_clk`` stays at 200 MHz. The port
+  budgets keep their absolute values, so the block's share of each ``clk``
+  period is smaller, and the bound on the crossings and reset inputs is now
+  833 ps instead of 1.0 ns.
+- The outline is 104.976 x 146.07 um (15,333.8 um2), against 104.004 x
+  144.72 um in release 1.x. Every pin keeps its edge, layer and order, but
+  all 291 signal pins moved: the north edge lies 1.35 um higher, the east
+  edge 0.972 um further east, and each pin moved by up to 1.34 um along its
+  edge. The M9 supply straps keep their x positions and run 1.35 um longer.
+  The positions are in section Outline and pins.
+- The RTL carries the symmetric DAC code range of release 1.1, -127 to
+  +127, so the code 8'h80 never reaches the serializer interface.
+- A TAP write on a running lane reaches the lane outputs one cycle later
+  than in release 1.x, at s + 4 instead of s + 3 (specification, section
+  Configuration changes while a lane runs). ENABLE and DELAY writes, the
+  latency of 18 cycles and the ID register are unchanged.
+- ``sc_valid`` now drives one flop per lane, and its load at SS falls from
+  8.39 fF to 0.61 fF. ``csr_addr[1]`` now presents 8.94 fF (section Port
+  budgets).
+- The floorplan holds 62 spare-cell groups for later metal-only changes,
+  described below.
+- The drop analysis takes each SRAM at 3.6 mW at full load, 3 mW at 1.0 GHz
+  scaled to the access rate at 1.2 GHz, and idle power is held to a fixed
+  4.59 mW as well as to 15% of full load (section Power).
 
-- A stage after the block may negate any code without overflow. Nothing
-  else at the ports changes: pins, outline, clocks, resets, budgets, the
-  register port, scan and the latency of 18 cycles are those of release 1.0,
-  and so are the ID register's contents.
-- The block holds 48 more cells, two NOR3 and one AO31 at each of the
-  sixteen DAC code registers, placed in free sites beside them. No cell of
-  release 1.0 moved, and the scan chains and the clock tree are the same.
-- The views are rebuilt from the ECO database (``make views`` writes both
-  releases). The abstract is the same as release 1.0's. The timing models
-  change by at most 7.2 ps at SS and 3.0 ps at FF, largest on ``dac_i[27]``,
-  whose register output net the router moved beside a clamp. The standalone
-  SDC takes its reference registers from the routed clock arrivals, which
-  moved by under 0.1 ps, and so names another register for ``sc_*``.
-- The block's worst setup slack at SS falls from +84.8 to +45.1 ps in
-  ``func``, on the clamp's path into bit 0 of a code register. No port arc
-  changes by more than the figures above.
+Spare cells. Each group holds a tie-low cell, NAND2, NOR2, two inverters,
+AO21, OA21, AO22, XOR2, a buffer and a scan flop, all RVT, so 11 cells.
+Every input is tied low through the group's own tie cell, the flop's clock
+included, every output is open, and the flops are on no scan chain and no
+clock net. The F4 database holds 682 spare cells in 62 groups, named
+``spare_N_role`` and fixed. The own spare-cell check passes on F4, with
+76.8 um2 of spare cells (0.99% of the standard-cell area) and a group in
+every cell of both grids and in both channels.
 
-The figures below are release 1.0's (run F3) unless a row says otherwise. The
-ECO record gives release 1.1's beside them.
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - area, in fractions of the core
+     - groups
+   * - whole core
+     - 6 columns by 8 rows
+     - 48
+   * - FIRs and bank
+     - x 0.4 to 0.9, y 0.1 to 0.9, 3 columns by 4 rows
+     - 12
+   * - SRAM pair channels
+     - one group in the middle of each channel
+     - 2
+
+The own spare-cell check writes each group's centre and cells to
+``build/checks/spare_cells.txt``. Static timing on the views lists the 62
+spare flops' clock pins as unclocked in ``check_setup``, and a parasitic
+annotation report lists the spare cells' 620 open outputs as unannotated
+drivers. Both are expected.
 
 Outline and pins
 ----------------
@@ -52,26 +89,28 @@ Outline and pins
      - value
      - from
    * - die
-     - 104.004 x 144.72 um (15,051.5 um2)
-     - F3 database and abstract
+     - 104.976 x 146.07 um (15,333.8 um2)
+     - F4 database and abstract
    * - core
-     - 101.844 x 142.56 um, 1.08 um inside the die on every side
-     - F3 database
+     - 102.816 x 143.91 um, 1.08 um inside the die on every side
+     - F4 database
    * - sizing rule
-     - scan netlist cell area at 54% utilization, core height 1.4 times its
-       width
+     - scan netlist cell area, spare cells included, at 54% utilization,
+       core height 1.4 times its width
      - floorplan script
    * - placed cells
-     - 52,276 cells, 7,445.4 um2, 59.5% utilization after routing as
+     - 55,080 cells, 7,729.5 um2, 60.31% utilization after routing as
        sign-off counts it
-     - F3 sign-off
+     - F4 sign-off
    * - macros
      - four ``fakeregfile_128x64`` in two facing pairs on the west side,
-       lanes 0 and 1 in the north half, 2 and 3 in the south half
-     - floorplan script
+       lanes 0 and 1 at y 92.88 to 126.48 um, lanes 2 and 3 at y 19.44 to
+       53.04 um
+     - F4 database
 
 Pins sit on the die edge and are 0.3 um deep. The south edge has none.
-Positions are from the die's south-west corner in the F3 abstract.
+Positions are pin centres from the die's south-west corner in the F4
+abstract.
 
 .. list-table::
    :header-rows: 1
@@ -85,27 +124,29 @@ Positions are from the die's south-west corner in the F3 abstract.
      - ``sc_i`` and ``sc_q`` of lanes 0 and 1 in a north group and of lanes
        2 and 3 in a south group, each group across its SRAM pair;
        ``sc_valid`` between them
-     - y 20.4 to 124.3, ``sc_valid`` at y 72.3
+     - north group y 92.8 to 125.3, south group y 20.8 to 53.3,
+       ``sc_valid`` at y 73.0
    * - east
      - M4
      - ``dac_valid`` at the north end, then ``dac_i`` and ``dac_q`` sample
        by sample, sample 0 at the north
-     - y 1.6 to 143.1
+     - y 1.6 to 144.4
    * - north
      - M5
      - chains 0 to 3 in the west quarter and 4 to 7 in the east quarter;
        between them the register port, chain 8, ``clk``, ``rst_n``,
        ``reg_clk``, ``reg_rst_n``, ``scan_en`` and ``test_mode``
-     - x 2.6 to 101.3, ``clk`` at x 54.5, ``reg_clk`` at x 27.5
+     - x 2.7 to 102.3, ``clk`` at x 55.0, ``reg_clk`` at x 27.8
 
 That makes 65 pins on the west edge, 129 on the east and 97 on the north.
 
 Supplies. ``VDD`` and ``VSS`` are the block's M9 straps, ten for each net,
-1.6 um wide at a 10.8 um pitch and running from y 1.07 to 143.65 um. ``VSS``
-straps start at x 2.28 um and ``VDD`` straps at x 4.28 um. Inside, the grid
-runs from the M1 and M2 rails through straps on M5 to M9.
+1.6 um wide at a 10.8 um pitch and running from y 1.071 to 144.999 um.
+``VSS`` straps start at x 2.28 um and ``VDD`` straps at x 4.28 um. Inside,
+the grid runs from the M1 rails, doubled on M2, through straps on M5
+(2.7 um pitch), M6 and M7 (5.4 um) and M8 and M9 (10.8 um).
 
-Routing. Signals inside the block use M1 to M7, and M8 and M9 carry power
+Routing. Signals inside the block use M2 to M7, and M8 and M9 carry power
 only. The abstract obstructs every layer from M1 to M9 over the outline but
 for an empty strip 1.057 um high at the south edge. Chip signals route
 around the block, never across it, and the chip's power reaches it only
@@ -129,13 +170,13 @@ Clocks
      - frequency
      - notes
    * - ``clk``
-     - 1.0 GHz
+     - 1.2 GHz (833 ps)
      - 30 ps setup and 10 ps hold uncertainty in the block's constraints,
-       pin load 1.35 fF (F3 Liberty view, SS)
+       pin load 1.32 fF at SS and 1.55 fF at FF (F4 Liberty views)
    * - ``reg_clk``
      - 200 MHz
      - asynchronous to ``clk``, with no phase relation assumed, pin load
-       1.32 fF (F3 Liberty view, SS)
+       1.29 fF at SS and 1.52 fF at FF (F4 Liberty views)
    * - both, ``shift`` mode
      - 100 MHz
      - see Scan
@@ -143,10 +184,13 @@ Clocks
 Both clock pins enter through a buffer at the pin. The project's own
 clock-tree check gives insertion as the late arrival at the latest register,
 SRAM or clock-gate clock pin, skew as the spread of the mean of early and
-late arrival, and the worst slew of the 5,671 input pins of the running
-tree. On run F3, ``func`` and ``shift`` give the same figures, and idle is
-``func`` with every lane disabled. The Liberty views give the path from the
-``clk`` pin to the registers that chip-level timing uses.
+late arrival over the register and SRAM clock pins, and the worst slew at
+the input pins of the running tree (5,868 pins in ``func`` and ``shift``,
+488 in idle). On run F4 ``func`` and ``shift`` give the same figures at
+every corner. Idle is ``func`` with every lane disabled, where only the
+free-clock registers are clocked and their skew is judged alone. The
+Liberty views give the path from the ``clk`` pin to the registers that
+chip-level timing uses.
 
 .. list-table::
    :header-rows: 1
@@ -158,31 +202,33 @@ tree. On run F3, ``func`` and ``shift`` give the same figures, and idle is
      - worst tree pin slew (ps)
      - Liberty ``clk`` tree path (ps)
    * - SS
-     - 286.7, 37.7
-     - 269.5, 14.7
-     - 105.1, 6.2
-     - 59.3
-     - 213.8 to 277.8
+     - 282.7, 33.9
+     - 280.8, 11.6
+     - 107.5, 9.6
+     - 48.2
+     - 213.9 to 286.4
    * - TT
-     - 214.1, 27.9
-     - 204.3, 12.3
-     - 80.1, 5.7
-     - 50.7
+     - 213.1, 25.9
+     - 213.1, 11.2
+     - 82.0, 8.0
+     - 41.1
      - no TT view
    * - FF
-     - 174.1, 22.6
-     - 168.4, 11.5
-     - 66.5, 5.8
-     - 48.8
-     - 132.4 to 165.3
+     - 176.1, 23.8
+     - 176.1, 11.9
+     - 68.1, 7.4
+     - 39.4
+     - 132.6 to 169.0
 
 The worst slew is at a bank-clock leaf buffer input
-(``clkbuf_leaf_97_bank_clock/A``) at every corner, 0.7 ps inside the kit's
-60 ps at SS. Sign-off reads only register clock pins, at TT, and finds at
-most 44.9 ps. The F3 sign-off also reports a clock skew of 25.0 ps,
-a spread of 13.4 ps over the 207 port registers on ``clk`` at SS, and mean
-arrivals over the registers of 240.9, 181.2 and 148.3 ps on ``clk`` and
-94.4, 71.9 and 59.6 ps on ``reg_clk`` (SS, TT, FF).
+(``clkbuf_leaf_4_bank_clock/A``) at every corner, 11.8 ps inside the kit's
+60 ps at SS, where release 1.x left 0.7 ps. In idle the worst is 41.9 ps at
+SS. Sign-off reads only register clock pins, at TT, and finds at most
+35.3 ps. The F4 sign-off also reports a clock skew of 31.9 ps, a spread of
+13.9 ps over the 212 port registers on ``clk`` at SS, and mean arrivals over
+the registers of 241.6, 182.0 and 148.9 ps on ``clk`` and 92.6, 70.3 and
+58.1 ps on ``reg_clk`` (SS, TT, FF). The Liberty ``reg_clk`` tree path is
+78.8 to 100.1 ps at SS and 50.7 to 62.9 ps at FF.
 
 Matching X and Y. The two instances have the same tree, so at one corner
 their insertion from the ``clk`` pin is the same but for on-chip variation. If
@@ -190,10 +236,10 @@ the chip holds both instances together to the block's limits, 350 ps of
 insertion and 80 ps of skew, then:
 
 - The spine's arrivals at the two ``clk`` pins may differ by at most 80 ps
-  less the block's own skew. With the own check's F3 figures that is
-  42.3 ps at SS, 52.1 ps at TT and 57.4 ps at FF.
+  less the block's own skew. With the own check's F4 figures that is
+  46.1 ps at SS, 54.1 ps at TT and 56.2 ps at FF.
 - Counted from a spine point shared by both instances, the spine may add at
-  most 350 ps less the block's insertion, which is 63.3 ps at SS in F3.
+  most 350 ps less the block's insertion, which is 67.3 ps at SS in F4.
 
 We therefore feed both ``clk`` pins from one spine node through matched
 branches, with the same buffer, wire length and layer for each. ``reg_clk``
@@ -207,7 +253,7 @@ Resets
 Both resets are active low and asynchronous to every clock. Each passes
 through a two-flop synchronizer, for assertion as well as release, in every
 domain that uses it. The chip may assert and release them at any time and
-from any source.
+from any source. The rules are those of release 1.x.
 
 .. list-table::
    :header-rows: 1
@@ -291,16 +337,22 @@ minimum delay is 0 ns.
      - ``BUFx2_ASAP7_75t_R``, 2 fF
    * - ``rst_n``, ``reg_rst_n``
      - none
-     - at most 1.0 ns to the synchronizers, no hold relation
+     - at most 833 ps to the synchronizers, no hold relation
      - ``BUFx2_ASAP7_75t_R``
 
-In ``func`` mode ``scan_en`` and ``test_mode`` are held low. Input loads in
-the F3 Liberty view at SS are 0.6 to 2.5 fF, except ``sc_valid`` at 8.39 fF,
-since it feeds all four lanes.
+In ``func`` mode ``scan_en`` and ``test_mode`` are held low. Within these
+budgets the block leaves, at SS on F4, +87.1 ps on ``sc_*`` (``sc_valid``
+into the capture flop of lane 3), +89.7 ps on ``dac_*`` (``dac_valid``),
++2,473.0 ps on the ``csr_*`` inputs and +2,716.9 ps on its outputs. The
+crossing from ``reg_clk`` to ``clk`` leaves +222.2 ps under its 833 ps
+bound. Input loads in the F4 Liberty view at SS are 0.59 to 3.06 fF, except
+``csr_addr[1]`` at 8.94 fF, whose input buffer sits about 49 um inside the
+north edge.
 
 The Liberty views refer every port arc to the ``clk`` or ``reg_clk`` pin and
-include the block's own clock tree. Their arcs in run F3, at the loads above,
-are (see Views for their limits):
+include the block's own clock tree. Their arcs in run F4, at the loads
+above, are as follows, with the worse of rise and fall and the worst port of
+each group (see Views for their limits):
 
 .. list-table::
    :header-rows: 1
@@ -311,29 +363,45 @@ are (see Views for their limits):
      - FF (ps)
    * - ``sc_i``, ``sc_q``
      - setup, hold
-     - -32.5, 132.8
-     - -50.5, 100.7
+     - -24.7, 114.3
+     - -42.2, 93.4
    * - ``sc_valid``
      - setup, hold
-     - 87.4, 154.5
-     - 3.0, 103.0
+     - 39.0, 100.1
+     - -15.3, 82.3
    * - ``dac_*``
      - clock to output
-     - 369.0 to 444.2
-     - 208.2 to 240.5
+     - 372.0 to 436.5
+     - 207.4 to 242.1
    * - ``csr_*`` inputs
      - setup, hold
-     - 302.7, 11.0
-     - 128.2, 20.8
+     - 371.8, 0.6
+     - 169.5, 13.7
    * - ``csr_ack``, ``csr_rdata``
      - clock to output
-     - 232.5 to 301.4
-     - 125.6 to 157.6
+     - 235.3 to 325.2
+     - 125.8 to 166.3
 
 The hold figures on ``sc_*`` come from the block's clock insertion, which
 puts its capture well after the edge at its ``clk`` pin. The shaper's
 registers therefore need a clock about as late as the block's own registers,
 or the chip adds hold delay on these inputs.
+
+Hold at the chip is checked with ``cdpc_FF.lib``, at the FF corner together
+with the chip's own FF cells. FF is where hold binds: the fast cells give
+the shortest data paths, and the block's own hold slack is +10.1 ps at FF
+against +55.0 ps at SS. A view is only ever used with the chip's cells at
+its own corner. The SS view has the larger hold figures on the inputs, since
+the block's insertion is longer at SS, so a chip that also checks hold at SS
+uses ``cdpc_SS.lib`` there. There is no TT view.
+
+The views give one clock-to-output figure per edge, the late one, and no
+early arc. A hold check at a receiver of ``dac_*`` or ``csr_*`` therefore
+sees the outputs later than they can change. At FF the earliest arrival is
+up to 22.5 ps ahead of the view on ``dac_*``, 16.2 ps on ``csr_*`` and
+24.9 ps on ``scan_out`` (54.7, 34.5 and 46.6 ps at SS), and the chip keeps
+that much hold margin at those receivers. Early arcs in the views remain an
+open item.
 
 Power
 -----
@@ -344,45 +412,46 @@ Power
    * - figure
      - value
      - from
-   * - full load, workload at TT
-     - 53.08 mW, of which 29.79 mW in the SRAMs (an estimate) and
-       23.30 mW in standard cells, 3.04 mW of it in the clock network.
-       Leakage is 0.54 mW, 0.52 mW of it in the SRAMs.
-     - F3 sign-off
+   * - full load, standard cells
+     - 37.500 mW on the workload at TT, 4.53 mW of it in the clock network
+     - own check, F4
+   * - full load, SRAMs
+     - 26.40 mW as their typical Liberty view gives it (an estimate)
+     - own check, F4
+   * - leakage
+     - 0.55 mW, 0.516 mW of it in the SRAMs
+     - own check, F4
    * - idle, standard cells
-     - 1.084 mW, 3.54% of the 30.600 mW that the same check finds at full
-       load
-     - own check, F3
+     - 1.324 mW, 3.53% of full load, within 15% of full load and within
+       4.59 mW
+     - own check, F4
    * - idle, SRAMs
      - 0.516 mW (an estimate)
-     - own check, F3
-   * - two instances at full load
-     - 106.2 mW
-     - twice F3
+     - own check, F4
    * - static IR drop
-     - 0.81% (5.65 mV) on ``VDD``, 0.72% (5.03 mV) on ``VSS``, worst at the
-       SRAM of lane 0 in the north-west
-     - F3 sign-off
+     - 1.87% on VDD and 1.62% on VSS, each SRAM at 10.2 mW (an estimate)
+     - own drop check, F4
 
-The own check runs its own power analysis on the bench's idle and sustained
-windows, so its full-load figure differs from the sign-off's.
+The own idle-power check runs its own power analysis at TT on the bench's
+sustained and idle windows, with the routed netlist and sign-off's TT
+parasitics. The bench runs ``reg_clk`` at 4.18 ns in that run instead of
+5.0 ns, which adds a little to the register port's share.
 
-The IR analysis takes ideal supplies at the ten M9 pins of each net, 0.7 V and
-the workload power, with each SRAM at 7.45 mW (its typical Liberty figure
-plus the 3.0 mW full-load figure of the sign-off configuration). The chip's
-limit of 3% per rail covers the whole path from the chip supply to every
-cell, so the drop of the chip grid at the block's pins and the block's own
-drop add. The block's own drop takes 0.81 of the 3 points on ``VDD`` (27% of
-the limit) and 0.72 on ``VSS`` (24%). The chip grid may then drop at most
-2.19% on ``VDD`` and 2.28% on ``VSS`` at the M9 pins of each instance, with
-both instances at full load.
+The own drop check stands in for sign-off's IR check. It analyses the static
+drop of each net at TT on the workload's activity, with each SRAM at its
+Liberty power plus 3.6 mW, its full-load figure at 1.2 GHz, against a limit
+of 3% per rail. On F4 each SRAM then draws 10.2 mW, 6.6 mW of Liberty power
+and 3.6 mW on top, so the figure lies on the safe side. The chip's limit of 3% per rail covers the whole path from the chip supply
+to every cell, so the drop of the chip grid at the block's M9 pins and the
+block's own drop add, with both instances at full load.
 
 Scan
 ----
 
-Every flop is on a chain except the six flops of the reset synchronizers. No
-chain crosses a clock domain, and the SRAMs are on no chain. The ASAP7 scan
-flop has only an inverted output, so each chain inverts once per flop.
+Every flop is on a chain except the six flops of the reset synchronizers and
+the 62 spare flops. No chain crosses a clock domain, and the SRAMs are on no
+chain. The ASAP7 scan flop has only an inverted output, so a chain with an
+odd number of flops inverts.
 
 .. list-table::
    :header-rows: 1
@@ -391,20 +460,20 @@ flop has only an inverted output, so each chain inverts once per flop.
      - clock
      - flops
      - at ``scan_out``
-   * - 0
+   * - 0, 1, 3, 4, 6
      - ``clk``
-     - 668
+     - 690 each
      - upright
-   * - 1 to 7
+   * - 2, 5, 7
      - ``clk``
-     - 669 each
+     - 691 each
      - inverted
    * - 8
      - ``reg_clk``
-     - 61
+     - 77
      - inverted
 
-These lengths are from the own scan shift check on run F3 (5,412 flops in
+These lengths are from the own scan shift check on run F4 (5,600 flops in
 all).
 
 In ``shift`` mode both clocks run at 100 MHz and ``test_mode`` is held high
@@ -416,8 +485,12 @@ delays of the table above. Its paths to the ``reg_clk`` chain are bounded by
 one shift period, with hold off as on every ``clk`` to ``reg_clk`` path. In
 capture cycles the reset pins act directly on the synchronous resets and
 stay high unless a pattern means to reset. Sign-off accepts these bypass
-paths (1,051 crossings in F3) on the reason in a crossing entry of their
+paths (1,051 crossings in F4) on the reason in a crossing entry of their
 own, without verifying them.
+
+The figures below are from static timing of the F4 database in
+``shift`` mode with sign-off's parasitics, over the 5,605 SE pins of the
+scan flops and clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -425,31 +498,27 @@ own, without verifying them.
    * - ``scan_en`` in ``shift``
      - SS (ps)
      - FF (ps)
-     - from
    * - setup to ``clk`` flops
-     - +7,933.9
-     - +8,655.0
-     - F3 sign-off
+     - +7,827.2
+     - +8,592.0
    * - setup to ``reg_clk`` flops
-     - +8,627.1
-     - +9,040.5
-     - F2 reading, not measured on F3
+     - +8,565.2
+     - +8,996.7
    * - hold
-     - +135.3
-     - +63.1
-     - F2, as above
+     - +103.6
+     - +49.3
    * - worst slew at an SE pin
-     - 83.2
-     - 75.2
-     - F2, as above
+     - 85.7
+     - 83.9
 
-The tree takes about 1.54 ns from the pin at SS in F3, since the flow bounds
-it only by 5 ns. That suits a 100 MHz shift but not an at-speed capture.
+The tree takes about 1.65 ns from the pin's buffer at SS and 0.93 ns at FF,
+since the flow bounds it only by 5 ns. That suits a 100 MHz shift but not
+an at-speed capture.
 
 Views
 -----
 
-``make views`` builds the views from the final database, which is run F3's.
+``make views`` builds the views from the final database, which is run F4's.
 
 .. list-table::
    :header-rows: 1
@@ -476,8 +545,8 @@ Views
    * - netlist
      - ``cdpc.v``
      - 
-     - routed netlist with the scan chains and hold buffers, without fill
-       and tap cells
+     - routed netlist with the scan chains, hold buffers and spare cells,
+       without fill and tap cells
    * - parasitics
      - ``cdpc_SS.spef``, ``cdpc_FF.spef``
      - SS, FF
@@ -490,15 +559,15 @@ Views
        refer to internal register clock pins, which suits the netlist with
        its parasitics.
 
-The timing models have two limits, both measured on the views of run F2
-(Hand-off views, section Timing models) and not on F3.
+The timing models have two limits, both measured on the F4 views (Hand-off
+views, section Timing models).
 
-- They carry no OCV derate, and their arcs were 4.6 to 20.9 ps optimistic
-  against the block's own timing. A top should derate them or keep that
-  margin.
-- They give one clock-to-output figure per edge, the latest. The earliest
-  arrival at ``dac_i[0]`` was 42 ps ahead of the model at SS and 22 ps at
-  FF, and a top should keep that margin for hold.
+- They carry no OCV derate. On the arcs compared they were 5.9 to 22.3 ps
+  optimistic against the block's own timing, and the latest output arrival
+  exceeded them by up to 23.2 ps at SS and 12.8 ps at FF. A top should
+  derate them or keep that margin.
+- They give one clock-to-output figure per edge, the latest, with the hold
+  margin that this needs given in section Port budgets.
 
 What is an estimate. The SRAM has a typical-only Liberty view, which the
 constraints derate by a further 10%. Every figure that rests on it is an
@@ -507,8 +576,7 @@ estimate:
 - setup, hold and minimum period on the paths into and out of the SRAMs,
   which lie inside the block (no port arc of the Liberty views reaches an
   SRAM)
-- the SRAM power (29.79 of 53.08 mW at full load), and so the full-load and
-  idle totals
+- the SRAM power, and any total that includes it
 - the IR drop, which takes that power
 
 The block's own DRC and LVS stop at the SRAM pins, since the SRAM cells are

@@ -708,6 +708,6 @@ release 1.x. Every vector file writes its taps before its samples play, so
 the vectors are not affected. For a TAP write on a running lane the testbench
 finds the switch at s + 1, which lies inside the window that it searches
 (from the accepting ``reg_clk`` edge to ``csr_ack``). The testbench runs
-``reg_clk`` at five ``clk`` periods, 4.165 ns at 833 ps, and has no setting
-for it. This stays open, and the register port at 200 MHz is judged by
-sign-off's timing alone.
+``reg_clk`` at five ``clk`` periods, 4.14 or 4.18 ns at 833 ps by seed, and
+has no setting for it. This stays open. The project's own register-port
+testbench runs ``reg_clk`` at 5.0 ns against the 833 ps ``clk``.

@@ -2,13 +2,29 @@ Nocera-CDPC verification
 ========================
 
 The testbench ``cdpc_tb`` is written from the specification and the interface
-notes. It checks ``dac_valid``, ``dac_i`` and ``dac_q`` in every ``clk`` cycle
-against its own implementation of the specification's equations (section
-Cycle-exact behaviour), and ``csr_ack`` and ``csr_rdata`` in every ``reg_clk``
-cycle. Each live register write is resolved to a single switch cycle inside
-its window, and every output is then checked against the configuration at
-that time. The ``vectors`` run also compares the design with vector files
-from the reference model, for the ``TAPS`` value that the ID register reports.
+notes. Release 2.0 is verified with release 1.1's bench, unchanged. It checks
+``dac_valid``, ``dac_i`` and ``dac_q`` in every ``clk`` cycle against its own
+implementation of the specification's equations (section Cycle-exact
+behaviour), and ``csr_ack`` and ``csr_rdata`` in every ``reg_clk`` cycle. Each
+live register write is resolved to a single switch cycle inside its window,
+and every output is then checked against the configuration at that time. The
+``vectors`` run also compares the design with vector files from the reference
+model, for the ``TAPS`` value that the ID register reports. Any run fails on a
+DAC code of -128 (section DAC code range).
+
+Two points of the bench date from release 1.x. In equation 3 the bench reads
+the taps of cycle c - 3, while a TAP write in release 2.0 reaches the lane
+outputs at s + 4 (specification, section Configuration changes while a lane
+runs). Every vector file writes its taps before its samples play, and for a
+TAP write on a running lane the bench finds the switch at s + 1, which lies
+inside the window that it searches. The bench also runs ``reg_clk`` at five
+``clk`` periods and has no setting for it. Sign-off runs it with ``clk`` at
+0.833 ns, which the bench rounds to 832 ps. The bench skews ``reg_clk`` by
++0.48% for odd seeds and by -0.56% for even ones, so it comes out at 4.184 ns
+and 4.14 ns where 5.0 ns is specified. Every run passes at that ratio.
+Sign-off's bench check lists the ``reg_clk`` period as an open item, and the
+register port at 5.0 ns is simulated by the register-port testbench (section
+Register-port testbench).
 
 Runs
 ----
@@ -20,11 +36,11 @@ Runs
      - what it checks
    * - ``workload``
      - impulse latency on each lane (18 on all four), then 3,000 sustained
-       cycles with random data, taps and delays; the output rate and the
-       activity for power
+       cycles with random data, taps and delays, which give the output rate
+       and the activity for power, then 200 cycles of full-scale traffic
    * - ``vectors``
-     - the model's workload, extremes and rounding-boundary vectors, bit for
-       bit in every cycle
+     - the model's workload, extremes, rounding-boundary and code-boundary
+       vectors, bit for bit in every cycle
    * - ``idle``
      - idle entered in mid-traffic with ``sc_valid`` toggling, re-enable,
        lanes stopped one by one with the last one under traffic, the drain
@@ -71,7 +87,10 @@ The rounding-boundary vectors put every branch sum on and next to a rounding
 boundary, including a negative tie plus each low bit's weight, since a stuck
 low bit of a branch sum shows only there. The FIR's tap sum S gets the same
 goals with a step of 1: ties of either sign, S within 16 of a tie, and negative
-ties plus 32 and 64.
+ties plus 32 and 64. In release 2.0 the FIR adds the fraction byte of S in the
+tap-sum stage, and the last stage adds only the bits above it and picks the
+rounding by the sign. Ties of either sign and the sums next to them exercise
+that choice.
 
 The file has two parts and one set of taps per lane. In the first 1,500 cycles
 all taps carry samples together. The generator first picks the lane outputs
@@ -105,6 +124,49 @@ each impulse aimed at the least covered goal of one tap.
 
 Every lane, part and tap has ties of both signs in both parts of the file.
 The figures are those that the vector generator prints.
+
+DAC code range
+--------------
+
+Every DAC code must lie in -127 to +127 (specification, section Polyphase
+filter). The reference of the bench and the model clamp to that range. Apart
+from the reference, the bench checks every DAC sample of every run for 8'h80,
+so a -128 fails in whichever run it shows. Two parts of the stimulus take the
+branch sums past both limits:
+
+- The ``workload`` run ends with 200 cycles of full-scale traffic (all delays
+  0, corner taps, random samples on every cycle), which must reach both -127
+  and +127. The release 1.0 workload never rounds to -128, so without this
+  segment the check would not act there. In sign-off's ``workload`` run
+  (seed 1) the window holds 256 DAC samples at -127 and 250 at +127.
+- The code-boundary vectors close the ``vectors`` run at every ``TAPS``. Held
+  samples take each branch's sum to values that round to -129, -128, -127,
+  +127 and +128, on I and Q. The generator needs each value at least twice on
+  every branch and part, and stops with an error if it cannot reach one.
+
+The code-boundary files reach each value as follows, by the counts that the
+generator prints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - cycles
+     - times each value is reached, per branch and part
+   * - 2
+     - 516
+     - 4 to 13
+   * - 3
+     - 584
+     - 5 to 15
+   * - 4
+     - 680
+     - 7 to 21
+
+When the check was added in release 1.1, the ``workload``, ``vectors`` and
+``extremes`` runs failed with the -128 message on release 1.0's RTL, and so
+did four clamp faults written by hand (the -128 term left out, the limit's
+bit 0 at 0, a compare with 8'h81, and the two conditions joined by AND).
 
 Own tests of the RTL
 --------------------
@@ -148,12 +210,36 @@ test pin, then the flush or drain counter, then the enable term.
    * - ``test_enable``
      - each gate's test pin follows ``scan_en``
 
-The bad cases in ``tests/cases`` are the four surviving mutants written as
-patches: the lane 0 gate's test enable tied high, bit 1 of the lane 1 flush
-counter stuck at 1 in its decrement, the lane 2 flush counter decrementing
-past zero, and the lane 1 gate enable taking its lane enable as 1. They fail
-on ``test_enable``, ``flush``, ``flush`` and ``lane_enable``
-(``make check-clock-gating-cases``). One run takes about 15 s.
+The bad cases in ``tests/cases`` are surviving mutants written as patches
+(section Mutants and coverage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - patch
+     - fails on
+   * - 7
+     - the lane 0 gate's test enable tied high
+     - ``test_enable``
+   * - 10
+     - bit 1 of the lane 1 flush counter stuck at 1 in its decrement
+     - ``flush``
+   * - 92
+     - the lane 1 gate enable taking its lane enable as 1
+     - ``lane_enable``
+   * - 103
+     - the lane 2 flush counter decrementing past zero
+     - ``flush``
+   * - 110
+     - every lane gate enable taking ``enable[k] | reset`` as 1
+     - ``lane_enable``
+   * - 96 (seed 2)
+     - bit 3 of the lane 1 flush count inverted while the lane is disabled
+     - ``flush``
+
+``make check-clock-gating-cases`` runs the first four, and all six are
+registered as sign-off faults. One run takes about 15 s.
 
 Stale SRAM words
 ~~~~~~~~~~~~~~~~
@@ -169,26 +255,57 @@ case, a fill counter that the reset does not clear, fails.
 Mutants and coverage
 --------------------
 
-In release run R1 (``TAPS`` = 4)
-the benches reach 100% of lines (243 of 243) and 98.7% of branches (78 of 79),
-and catch 27 of 30 mutants over all modules and 18 of 20 in control logic. The
-eleven runs took 0.81 s of simulation there. No test at the ports sees the
-five survivors, so each has its own answer:
+In sign-off's function checks on the release 2.0 RTL (``TAPS`` = 4) all
+eleven runs of ``cdpc_tb`` pass, with the ``reg_clk`` item left open. The
+benches reach 100% of lines (260 of 260) and 98.8% of branches (80 of 81),
+and ``cdpc_tb`` alone reaches the same. The branch not taken is the ``else``
+of ``remaining > 2`` in a constant function of ``cdpc_fir``. The eleven runs
+take 0.61 s of simulation. Two draws of mutants give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - survivors
+   * - default
+     - 27 of 30, 1 proved equivalent
+     - 16 of 20, 1 proved equivalent
+     - 5, 7, 10, 92, 103, 106, 110
+   * - seed 2
+     - 30 of 30
+     - 19 of 20
+     - 96
+
+The counts include the register-port testbench. At a release only
+``cdpc_tb`` counts. The default draw is then the same, and the seed 2 draw
+gives 29 of 30 and 17 of 20.
+
+Release 1.0 (run R1) left five survivors, and they survive here as 5, 7, 10,
+92 and 103 of the default draw. No test at the ports sees these five or the
+two that release 2.0 adds, so each has its own answer:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - answer
-   * - ``position`` reset value, bit 7 inverted (``cdpc_delay_line``)
+   * - 5, ``position`` reset value, bit 7 inverted (lane 3 delay line)
      - equivalent at the ports, by the argument below; not proved as a whole
-   * - ``test_enable`` stuck at 1 at the lane 0 gate
+   * - 7, ``test_enable`` stuck at 1 at the lane 0 gate
      - clock-gating test, item ``test_enable``
-   * - bit 1 of the lane 1 flush counter stuck at 1 in its decrement
+   * - 10, bit 1 of the lane 1 flush counter stuck at 1 in its decrement
      - clock-gating test, item ``flush``
-   * - the lane 2 flush condition stuck at 1
+   * - 92, the lane 1 enable stuck at 1 in the gate enable
+     - clock-gating test, item ``lane_enable``
+   * - 103, the lane 2 flush condition stuck at 1
      - clock-gating test, item ``flush``
-   * - the lane 1 enable stuck at 1 in the gate enable
+   * - 106, the reset stuck at 0 in ``running = enable & ~reset`` of the lane
+       3 delay line
+     - none; argued below to be invisible at the ports, not proved
+   * - 110, ``enable[k] | reset`` stuck at 1 in the lane 0 gate enable, so
+       the lane 0 clock never stops
      - clock-gating test, item ``lane_enable``
 
 The ``position`` mutant resets the counter to 128 instead of 0. Both designs
@@ -203,22 +320,38 @@ reset, and the stale-words proof shows that no such word reaches the lane
 select. The proof is mechanical. The step from it to the mutant is by
 inspection of the RTL and is not a proof.
 
+Mutant 106 keeps ``running`` high in a core reset while ENABLE is set. The
+configuration clears ENABLE at the first edge of a core reset, and ``rst_n``
+must stay low for at least 32 cycles, so ``running`` differs only in the
+first cycle of the reset. In that cycle the mutant's fill count steps instead
+of clearing, and its lane select can pass a sample where the original passes
+zero. From the second edge on, the fill count, the ready flags and the lane
+select agree again. The stray sample goes on into the FIR, whose lane output
+into the bank is held at zero by its own reset for the whole reset, and the
+zeros behind it clear the FIR's history long before the reset ends. This is
+an argument from the RTL, not a proof. No test catches the mutant.
+
+The patch for mutant 110 ties the term high on every lane, where the mutant
+changes lane 0 alone. The clock-gating test reports each lane on its own, and
+lane 0 fails ``lane_enable`` with "lane 0 passed an edge while disabled past
+16 cycles".
+
 Register-port testbench
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A second draw (seed 2) left survivors in the register port and the clock
-control. The register-port ones show only in the exact timing of an access,
-that is, the cycle in which it switches and the edge at which the port
-accepts it and captures its fields. ``cdpc_tb`` resolves each switch
-anywhere inside its window and holds the fields until ``csr_ack``, so it
-cannot see them. We answer them with a second testbench of ``cdpc``,
-``register_port_tb``. It runs
-``reg_clk`` at its specified 5.0 ns, asynchronous to ``clk`` at 0.832 ns, so
-the phase between the clocks moves by 8 ps in every ``reg_clk`` cycle and
-passes through every alignment about 13 times in a run. It drives and reads
-the ports only. Sign-off runs it beside ``cdpc_tb`` with seeds 1 and 2, which
-set the starting phase, and ``make check-register-port`` builds and runs it
-alone under Verilator. A run covers about 1,400 ``reg_clk`` cycles.
+Before this bench existed, the seed 2 draw left survivors in the register
+port and the clock control. The register-port ones show only in the exact
+timing of an access, that is, the cycle in which it switches and the edge at
+which the port accepts it and captures its fields. ``cdpc_tb`` resolves each
+switch anywhere inside its window and holds the fields until ``csr_ack``, so
+it cannot see them. We answer them with a second testbench of ``cdpc``,
+``register_port_tb``. It runs ``reg_clk`` at its specified 5.0 ns,
+asynchronous to ``clk`` at 0.832 ns, so the phase between the clocks moves by
+8 ps in every ``reg_clk`` cycle and passes through every alignment about 13
+times in a run. It drives and reads the ports only. Sign-off's coverage and
+mutant checks run it beside ``cdpc_tb`` with seeds 1 and 2, which set the
+starting phase, and ``make check-register-port`` builds and runs it alone
+under Verilator. A run covers about 1,400 ``reg_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -284,77 +417,34 @@ Each of the five is written as a patch in ``tests/cases``.
 ``make check-register-port-cases`` shows the bench failing on the four
 register-port patches at the items above, and the unpatched RTL passes
 ``make check-register-port`` (seeds 1 and 2). The flush patch fails the
-clock-gating test at ``flush``. All five are registered as sign-off faults,
-but sign-off's fault check was not run on them. With the new bench, sign-off's
-function checks give:
-
-.. list-table::
-   :header-rows: 1
-
-   * - draw
-     - all modules
-     - control logic
-     - survivors
-   * - seed 2
-     - 30 of 30
-     - 19 of 20
-     - 96
-   * - default
-     - 27 of 30, 1 proved equivalent
-     - 16 of 20, 1 proved equivalent
-     - 5, 7, 10, 92, 103, 106, 110
-
-At a release only ``cdpc_tb`` counts, and the seed 2 draw then stays at 29 of
-30 and 17 of 20. Both runs reach 100% of lines (260 of 260) and 98.8% of
-branches (80 of 81). The default draw's survivors are those of release run R1
-in the table above, apart from 106 (``~reset`` taken as 1 in the lane 3
-delay line's ``running``) and 110 (``enable[k] | reset`` stuck at 1 in the
-lane gate enable), which were not examined. The bench item for the
-``reg_clk`` period stays open, because sign-off judges the applied clock
-periods on ``cdpc_tb`` alone.
-
-Release 1.1
------------
-
-The patch in ``eco/`` changes the bench of the patched copy together with its
-RTL and model, so that the copy is verified as release 1.0 is:
-
-- The reference of the bench and the model clamp every DAC code to -127 to
-  +127, and the model's vector files are regenerated from it.
-- A boundary case joins the vectors run at every ``TAPS``. Held samples take
-  each branch's sum to values that round to -129, -128, -127, +127 and +128,
-  on I and Q, at least twice each, and the generator stops with an error if
-  it cannot reach one.
-- Every run fails on a DAC sample of 8'h80, apart from the reference.
-- The workload run ends with 200 cycles of full-scale traffic (corner taps,
-  random samples), which must reach both -127 and +127. The release 1.0
-  workload never rounds to -128, so without this segment the check would
-  not act there.
-
-Against the release 1.0 branch in a scratch copy, the copy's workload,
-vectors and extremes runs fail with the -128 message, and so do four clamp
-faults written by hand (the -128 term left out, the limit's bit 0 at 0, a
-compare with 8'h81, and the two conditions joined by AND). Sign-off's
-``cdpc_eco1`` run draws its mutants from the patched RTL. It catches 27 of 30
-and 18 of 20 in control logic, the same five survivors as release 1.0, and
-none of the draw falls in the clamp. A second draw (seed 2) caught 28 of 30
-and 17 of 20. Its survivors lie in unchanged control logic and are listed
-below. Coverage of the copy is 100% of lines and 98.7% of branches.
+clock-gating test at ``flush``. All of them are registered as sign-off
+faults, as are the clock-gating and stale-words bad cases, but sign-off's
+fault check has not been run on the release 2.0 line.
 
 Weaknesses
 ----------
 
-- The seed 2 draw of release 1.1 left five survivors in control logic that
-  release 1.1 does not change. Written as patches, four of them fail the
-  register-port testbench (section Mutants and coverage). The fifth, a lane
-  flush count that never settles (mutant 96 of the main line's seed 2 draw),
-  is seen only by the clock-gating test, which reads the gated clocks inside
+- Mutant 106 survives every test. That it cannot reach the ports rests on
+  an argument from the RTL (section Mutants and coverage), not on a proof.
+- Mutant 96 of the seed 2 draw, a lane flush count that never settles, is
+  seen only by the clock-gating test, which reads the gated clocks inside
   the design. No port shows it.
-- The boundary case aims at the rounded values. It does not aim at the exact
-  ties at -128.5, -127.5 and +127.5, which the model's own tests cover.
-- The patched bench reads its vectors from ``build/eco1/src``, so it runs from
-  the project's root only.
-
+- No test checks the exact cycle of a TAP switch. ``cdpc_tb`` accepts it
+  anywhere inside the access window, and the register-port testbench times
+  ENABLE writes only, so the later TAP switch of release 2.0 (s + 4) is not
+  checked at its cycle.
+- ``cdpc_tb`` runs ``reg_clk`` at five ``clk`` periods, not at its specified
+  5.0 ns. The register port at 5.0 ns is simulated only by the register-port
+  testbench, which does not count at a release.
+- The code-boundary vectors aim at the rounded values. They do not aim at
+  the exact ties at -128.5, -127.5 and +127.5, which the model's own tests
+  cover.
+- The bench reads its vectors from ``tests/cases`` by a relative path, so it
+  runs from the project's root only.
+- The spare cells are placed by the floorplan stage and are not in the RTL,
+  so no bench and no mutant reaches them. Their own check
+  (``make check-spare-cells``) reads the routed database for each group's
+  cells, fixed placement, tied inputs, open outputs, area share and spread.
 - ``scan_out`` is not checked by the bench, since it has no functional
   definition. The scan shift simulation covers the chains.
 - Back-to-back writes are used only where they cannot change the outputs,
@@ -364,12 +454,12 @@ Weaknesses
   always switches in the same phase.
 - Low carry bits of the polyphase carry-save registers that never go to 1 in
   any run were not proved constant. In the FIR, bit 3 of the imaginary
-  product carry of tap 2 stuck at 0 also passes every run; whether it is
-  constant was not checked.
+  product carry of tap 2 stuck at 0 also passed every run on the release 1.0
+  RTL. Whether it is constant was not checked.
 - The bench cannot see the ``test_mode`` bypass of the core-side handshake
-  reset. With the bypass removed the ``scan_reset`` run, the only one in
-  ``test_mode``, still passes, since the two ``clk`` cycles it adds lie
-  inside the port's acknowledge window.
+  reset. On the release 1.0 RTL, with the bypass removed, the ``scan_reset``
+  run (the only one in ``test_mode``) still passed, since the two ``clk``
+  cycles it adds lie inside the port's acknowledge window.
 - The clock-gating test reads EN_k from the configuration register, so it
   checks the gates against the register, not against the switch cycle at the
   port, which the bench covers.

@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Slack is at SS in ``func`` mode with
-5% OCV and 30 ps setup uncertainty; before the clock tree it is taken with
-ideal clocks, and hold at that stage means little. Cells and area exclude
+5% OCV and 30 ps setup uncertainty, at 1.0 GHz up to R2 and at 1.2 GHz from
+T0. Before the clock tree it is taken with ideal clocks, and hold at that
+stage means little. Cells and area exclude
 taps, fill and macros. Every figure that rests on the SRAM's typical-only
 Liberty view is an estimate.
 
@@ -143,6 +144,40 @@ Liberty view is an estimate.
      - 52,324
      - 7,454.3
 
+   * - T0
+     - scratch copy of 3df7bc9, release 1.1's branch, ``clk`` at 833 ps
+     - 4
+     - placement at 0.833 ns
+     - -60.2
+     - -329.2
+     - +9.4
+     - 
+     - 
+     - 51,906
+     - 7,396.4
+   * - T1
+     - e0c13fe
+     - 4
+     - placement at 0.833 ns, spare cells
+     - -20.3
+     - -20.3
+     - +8.5
+     - 
+     - 
+     - 52,123
+     - 7,462.9
+   * - F4
+     - v2.0 (tag)
+     - 4
+     - GDS, whole sign-off at 0.833 ns, SIGNOFF OPEN, recorded
+     - +19.1
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 55,080
+     - 7,729.5
+
 Records
 -------
 
@@ -157,4 +192,6 @@ Records
 - ``release.rst``: runs R1 and R2, ``make signoff`` on a clean clone of each
   release commit.
 - ``eco1.rst``: run E1, the release 1.1 ECO, what failed on the way, and the
-  figures before and after.
+  figures before and after. The ECO's scripts are in commit 4b3c6e1.
+- ``speed-grade.rst``: runs T0, T1 and F4, release 2.0 at 0.833 ns, the path
+  classes that failed, their fixes, the tree-pin slew and the first full pass.

@@ -36,6 +36,11 @@ command = "make check-stale-words"
 says = "FAIL stale_words:"
 
 [[fault]]
+patch = "tests/cases/clock_gating_enable_or_reset.patch"
+command = "make check-clock-gating"
+says = "FAIL lane_enable: lane 0"
+
+[[fault]]
 patch = "tests/cases/lane_flush_bit3.patch"
 command = "make check-clock-gating"
 says = "FAIL flush: lane 1 passed"

@@ -10,6 +10,7 @@ CHECK_PARASITICS ?= build/signoff/cdpc/parasitics
 .PHONY: check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-clock-gating
 .PHONY: check-scan-shift-cases check-four-state-cases check-clock-tree-cases check-vt-mix-cases check-idle-power-cases
 .PHONY: check-clock-gating-cases check-stale-words check-stale-words-cases check-spare-cells check-spare-cells-cases
+.PHONY: check-ir-drop check-ir-drop-cases
 
 check-scan-shift:
 	@mkdir -p $(CHECKS_DIR)/logs
@@ -31,6 +32,13 @@ check-idle-power:
 	@mkdir -p $(CHECKS_DIR)/logs
 	set -o pipefail; tests/idle_power/check.sh $(CHECK_ODB) $(CHECKS_DIR)/idle_power $(CHECK_PARASITICS) | tee $(CHECKS_DIR)/logs/idle_power.log
 
+# Static drop on the workload's activity, which check-idle-power dumps, with each SRAM at its full-load figure.
+IR_DROP = DATABASE=$(CHECK_ODB) WORKLOAD_VCD=$(CHECKS_DIR)/idle_power/workload.vcd SCOPE=power_tb/bench/dut \
+  SPEF=$(CHECK_PARASITICS)/TT.spef OUTPUT=$(CHECKS_DIR)/ir_drop
+check-ir-drop:
+	@mkdir -p $(CHECKS_DIR)/logs
+	set -o pipefail; $(IR_DROP) openroad -no_init -threads 4 -exit tests/ir_drop/ir_drop.tcl 2>&1 | tee $(CHECKS_DIR)/logs/ir_drop.log
+
 check-clock-gating:
 	@mkdir -p $(CHECKS_DIR)/logs
 	set -o pipefail; tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating | tee $(CHECKS_DIR)/logs/clock_gating.log
@@ -45,8 +53,8 @@ check-spare-cells:
 	  tests/spare_cells/check.tcl 2>&1 | tee $(CHECKS_DIR)/logs/spare_cells.log
 
 # All of them run even when one fails, so that one table holds every result; the target fails afterwards.
-OWN_CHECKS = check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-clock-gating \
-  check-stale-words check-spare-cells
+OWN_CHECKS = check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-ir-drop \
+  check-clock-gating check-stale-words check-spare-cells
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(OWN_CHECKS_MK) $$check || failed="$$failed $$check"; done; \
 	  { echo "database $(CHECK_ODB)"; grep -h "^RESULT" $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/logs/$(subst -,_,$(check:check-%=%)).log); } \
@@ -88,11 +96,16 @@ check-idle-power-cases:
 check-spare-cells-cases:
 	$(call expect_failure,spare_cells_untied,DATABASE=$(CHECK_ODB) CASE=tests/cases/spare_cells_untied.tcl openroad -no_init -threads 1 -exit tests/spare_cells/check.tcl,spares:)
 
+check-ir-drop-cases:
+	$(call expect_failure,ir_drop_heavy_sram,$(IR_DROP) CASE=tests/cases/ir_drop_heavy_sram.tcl openroad -no_init -threads 4 -exit tests/ir_drop/ir_drop.tcl,drop:)
+
 check-clock-gating-cases:
 	$(call expect_failure,clock_gating_test_enable,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_test_enable tests/cases/clock_gating_test_enable.patch,test_enable: lane 0)
 	$(call expect_failure,clock_gating_flush,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_flush tests/cases/clock_gating_flush.patch,flush: lane 1 passed)
 	$(call expect_failure,clock_gating_flush_condition,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_flush_condition tests/cases/clock_gating_flush_condition.patch,flush: lane 2 passed)
 	$(call expect_failure,clock_gating_lane_enable,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_lane_enable tests/cases/clock_gating_lane_enable.patch,lane_enable: lane 1)
+	$(call expect_failure,clock_gating_enable_or_reset,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_enable_or_reset tests/cases/clock_gating_enable_or_reset.patch,lane_enable: lane 0)
+	$(call expect_failure,lane_flush_bit3,tests/clock_gating/check.sh $(CHECKS_DIR)/lane_flush_bit3 tests/cases/lane_flush_bit3.patch,flush: lane 1 passed)
 
 check-stale-words-cases:
 	$(call expect_failure,stale_words_fill_reset,tests/delay_line/check.sh $(CHECKS_DIR)/stale_words_fill_reset tests/cases/stale_words_fill_reset.patch,stale_words:)
