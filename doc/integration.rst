@@ -9,8 +9,8 @@ interface notes, and the behaviour behind them is in the Nocera-CDPC
 specification.
 
 These notes describe release 2.0, the 1.2 GHz grade. Every figure names the
-run that made it. Run F4 is release 2.0's first full pass, from the flow and
-RTL of commit e0c13fe. In its sign-off run the timing, clock, layout and
+run that made it. Run F4 is release 2.0's first full pass, in the working
+checkout of the commit tagged v2.0. In its sign-off run the timing, clock, layout and
 equivalence checks pass in ``func`` and ``shift`` mode. Sign-off still gives
 no SIGNOFF PASS on F4, because three checks stay open on one cause. The
 fixed testbench runs ``reg_clk`` at five ``clk`` periods (4.14 or 4.18 ns)
@@ -73,7 +73,35 @@ every cell of both grids and in both channels.
      - one group in the middle of each channel
      - 2
 
-The own spare-cell check writes each group's centre and cells to
+Each group's place, as the centre of its NAND2 in um from the die's
+south-west corner, as the own spare-cell check lists it on F4:
+
+.. csv-table::
+   :header: group, x, y, group, x, y, group, x, y
+
+   0, 7.67, 10.12, 1, 10.42, 28.21, 2, 10.42, 46.30
+   3, 7.67, 64.12, 4, 7.67, 82.22, 5, 10.42, 100.03
+   6, 10.42, 118.12, 7, 7.67, 136.22, 8, 24.84, 10.12
+   9, 33.80, 28.21, 10, 33.80, 46.30, 11, 24.84, 64.12
+   12, 26.46, 82.22, 13, 33.80, 100.03, 14, 33.80, 118.12
+   15, 26.46, 136.22, 16, 41.96, 10.12, 17, 41.96, 28.21
+   18, 41.96, 46.30, 19, 41.96, 64.12, 20, 41.96, 82.22
+   21, 41.96, 100.03, 22, 41.96, 118.12, 23, 41.96, 136.22
+   24, 59.08, 10.12, 25, 59.08, 28.21, 26, 59.08, 46.30
+   27, 59.08, 64.12, 28, 59.08, 82.22, 29, 59.08, 100.03
+   30, 59.08, 118.12, 31, 59.08, 136.22, 32, 76.25, 10.12
+   33, 76.25, 28.21, 34, 76.25, 46.30, 35, 76.25, 64.12
+   36, 76.36, 82.22, 37, 76.25, 100.03, 38, 76.25, 118.12
+   39, 76.36, 136.22, 40, 93.37, 10.12, 41, 93.37, 28.21
+   42, 93.37, 46.30, 43, 93.37, 64.12, 44, 93.37, 82.22
+   45, 93.37, 100.03, 46, 93.37, 118.12, 47, 93.37, 136.22
+   48, 48.82, 30.11, 49, 51.41, 58.73, 50, 48.82, 87.61
+   51, 48.82, 116.23, 52, 65.93, 30.11, 53, 65.93, 58.73
+   54, 65.93, 87.61, 55, 65.93, 116.23, 56, 83.70, 30.11
+   57, 83.05, 58.73, 58, 83.05, 87.61, 59, 83.05, 116.23
+   60, 14.96, 109.22, 61, 14.96, 37.12, , , 
+
+The own spare-cell check writes the same list with each group's cells to
 ``build/checks/spare_cells.txt``. Static timing on the views lists the 62
 spare flops' clock pins as unclocked in ``check_setup``, and a parasitic
 annotation report lists the spare cells' 620 open outputs as unannotated
