@@ -76,7 +76,10 @@ placement report shows why::
 The path adds the 19-bit sum and carry, rounds by an 11-bit increment and
 saturates, 18 cells in all, while the carry-save stage before it had
 +166 ps. The crossing and ``sc_valid`` still met with placement's ideal
-clocks.
+clocks and estimated wires. We made their planned fixes all the same, since
+the budget comes from routed sign-off timing: at 1.0 GHz the crossing kept
++105.9 ps of its 1 ns bound and ``sc_valid`` +153.8 ps, less than the 167 ps
+that the shorter period takes away.
 
 Fixes (T1)
 ----------
