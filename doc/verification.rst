@@ -17,14 +17,15 @@ the taps of cycle c - 3, while a TAP write in release 2.0 reaches the lane
 outputs at s + 4 (specification, section Configuration changes while a lane
 runs). Every vector file writes its taps before its samples play, and for a
 TAP write on a running lane the bench finds the switch at s + 1, which lies
-inside the window that it searches. The bench also runs ``reg_clk`` at five
-``clk`` periods and has no setting for it. Sign-off runs it with ``clk`` at
-0.833 ns, which the bench rounds to 832 ps. The bench skews ``reg_clk`` by
-+0.48% for odd seeds and by -0.56% for even ones, so it comes out at 4.184 ns
-and 4.14 ns where 5.0 ns is specified. Every run passes at that ratio.
-Sign-off's bench check lists the ``reg_clk`` period as an open item, and the
-register port at 5.0 ns is simulated by the register-port testbench (section
-Register-port testbench).
+inside the window that it searches. The switch at s + 4 is checked at its
+cycle by the register-port testbench (section Register-port testbench). The
+bench also runs ``reg_clk`` at five ``clk`` periods and has no setting for it.
+Sign-off runs it with ``clk`` at 0.833 ns, which the bench rounds to 832 ps.
+The bench skews ``reg_clk`` by +0.48% for odd seeds and by -0.56% for even
+ones, so it comes out at 4.184 ns and 4.14 ns where 5.0 ns is specified. Every
+run passes at that ratio. Sign-off's bench check lists the ``reg_clk`` period
+as an open item, and the register port at 5.0 ns is simulated by the
+register-port testbench (section Register-port testbench).
 
 Runs
 ----
@@ -344,7 +345,9 @@ port and the clock control. The register-port ones show only in the exact
 timing of an access, that is, the cycle in which it switches and the edge at
 which the port accepts it and captures its fields. ``cdpc_tb`` resolves each
 switch anywhere inside its window and holds the fields until ``csr_ack``, so
-it cannot see them. We answer them with a second testbench of ``cdpc``,
+it cannot see them. The same holds for the cycle in which a TAP write
+reaches the lane outputs, which the tap copy of release 2.0 moved from s + 3
+to s + 4. We answer these with a second testbench of ``cdpc``,
 ``register_port_tb``. It runs ``reg_clk`` at its specified 5.0 ns,
 asynchronous to ``clk`` at 0.832 ns, so the phase between the clocks moves by
 8 ps in every ``reg_clk`` cycle and passes through every alignment about 13
@@ -362,6 +365,11 @@ under Verilator. A run covers about 1,400 ``reg_clk`` cycles.
      - each lane, started alone on a constant full-scale sample, gives its
        first nonzero DAC sample 18 cycles after the switch and its last one
        10 cycles after the disable
+   * - ``tap_switch``
+     - lane 0, started alone on a constant sample of 127 at zero delay, has
+       TAP_0_0 written from 127 to -128 + j64; every DAC sample from the
+       lane's start to s + 24 matches the bench's reference, in which the
+       lane outputs take the new tap from s + 4
    * - ``write_bits``
      - a walking one through bits 0 to 31 of DELAY and TAP writes on all
        four lanes, read back (DELAY above 500 as 500, TAP bits 31:16 as zero)
@@ -386,6 +394,18 @@ two-flop request synchronizer gives (specification, section Register port).
 This is tighter than the window of the interface notes, so a port with a
 deeper synchronizer would fail ``switch_cycle`` while meeting the interface.
 
+For ``tap_switch`` the bench computes every expected DAC sample from the
+equations of the specification (section Cycle-exact behaviour) for lane 0
+alone. Lane 0 sits in IDFT bin -2, so its IDFT output is 512 (-j)^p z and the
+twiddle constant is not needed. The bench holds the 32 prototype coefficients.
+With z going from 63 to -64 + j32 the DAC samples change in each of the cycles
+s + 11 to s + 14, so a switch one cycle early or late fails. The item also
+fails if the old and new taps would give the same DAC samples. On a FIR that
+multiplies by the configuration's taps instead of its tap copy, the timing of
+release 1.x, the first wrong cycle is s + 10, and four cycles are wrong. A tap
+copy of two stages, a patch that was run once and not kept, fails first at s +
+11.
+
 .. list-table::
    :header-rows: 1
 
@@ -393,7 +413,8 @@ deeper synchronizer would fail ``switch_cycle`` while meeting the interface.
      - answer
    * - the second flop of the request synchronizer clocked on the falling
        edge (seed 2, mutant 13)
-     - ``switch_cycle``: every switch comes one cycle early
+     - ``switch_cycle``: every switch comes one cycle early; ``tap_switch``
+       also fails
    * - the field capture's accept stuck at 1 (seed 2, mutant 93)
      - ``held_fields``: a read returns zero once ``csr_we`` has changed;
        ``core_wait`` also fails
@@ -413,13 +434,14 @@ disabled, and a restart reads neither the FIR history nor SRAM words from
 before it, so the extra edges reach no port. This is by inspection of the
 RTL and was not proved.
 
-Each of the five is written as a patch in ``tests/cases``.
-``make check-register-port-cases`` shows the bench failing on the four
-register-port patches at the items above, and the unpatched RTL passes
-``make check-register-port`` (seeds 1 and 2). The flush patch fails the
-clock-gating test at ``flush``. All of them are registered as sign-off
-faults, as are the clock-gating and stale-words bad cases, but sign-off's
-fault check has not been run on the release 2.0 line.
+Each of the five is written as a patch in ``tests/cases``, as is the tap copy
+bypass. ``make check-register-port-cases`` shows the bench failing on the four
+register-port patches and on the bypass at the items above, and the unpatched
+RTL passes ``make check-register-port`` (seeds 1 and 2). The flush patch fails
+the clock-gating test at ``flush``. All of them are registered as sign-off
+faults, as are the clock-gating and stale-words bad cases, and sign-off's
+fault check on the release 2.0 line sees each of the twelve fail with its
+own line.
 
 Weaknesses
 ----------
@@ -429,10 +451,10 @@ Weaknesses
 - Mutant 96 of the seed 2 draw, a lane flush count that never settles, is
   seen only by the clock-gating test, which reads the gated clocks inside
   the design. No port shows it.
-- No test checks the exact cycle of a TAP switch. ``cdpc_tb`` accepts it
-  anywhere inside the access window, and the register-port testbench times
-  ENABLE writes only, so the later TAP switch of release 2.0 (s + 4) is not
-  checked at its cycle.
+- The register-port testbench times one TAP write, to tap 0 of lane 0 on a
+  constant sample. The tap copies of lanes 1 to 3 and of taps 1 to 3 are not
+  checked at their switch cycle, since ``cdpc_tb`` accepts a TAP switch
+  anywhere inside the access window.
 - ``cdpc_tb`` runs ``reg_clk`` at five ``clk`` periods, not at its specified
   5.0 ns. The register port at 5.0 ns is simulated only by the register-port
   testbench, which does not count at a release.

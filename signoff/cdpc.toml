@@ -65,6 +65,11 @@ patch = "tests/cases/register_port_busy_reset.patch"
 command = "make check-register-port"
 says = "FAIL reset_accept: register 10 reads 00000000"
 
+[[fault]]
+patch = "tests/cases/register_port_tap_copy_bypass.patch"
+command = "make check-register-port"
+says = "FAIL tap_switch: TAP_0_0 written in cycle s ="
+
 # EXTRA BENCH
 # reg_clk runs at its own 5.0 ns here, asynchronous to clk.
 [[extra_bench]]

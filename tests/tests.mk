@@ -48,6 +48,8 @@ check-register-port-cases:
 	  tests/cases/register_port_capture_accept.patch,held_fields:)
 	$(call expect_failure,register_port_busy_reset,tests/register_port/check.sh $(REGISTER_PORT_DIR)/busy_reset \
 	  tests/cases/register_port_busy_reset.patch,reset_accept:)
+	$(call expect_failure,register_port_tap_copy_bypass,tests/register_port/check.sh $(REGISTER_PORT_DIR)/tap_copy_bypass \
+	  tests/cases/register_port_tap_copy_bypass.patch,tap_switch:)
 
 # FLOW THROUGH PLACEMENT
 ci-flow: place

@@ -77,6 +77,8 @@ module register_port_tb;
   int clk_edges_before [REG_HISTORY];      // clk edges before each reg_clk edge
   bit reset_pin_at [HISTORY];              // rst_n at each clk edge
   bit valid_at [HISTORY];                  // sc_valid of each cycle
+  bit [63:0] dac_i_at [HISTORY];
+  bit [63:0] dac_q_at [HISTORY];
 
   initial begin
     wait (clk_half_ps > 0);
@@ -119,6 +121,8 @@ module register_port_tb;
       $finish;
     end
     if (cycle == release_cycle) rst_n = 1;
+    dac_i_at[cycle] = dac_i;
+    dac_q_at[cycle] = dac_q;
 
     if (cycle >= 2 * LATENCY) begin
       bit expected;
@@ -251,6 +255,75 @@ module register_port_tb;
     return clk_edges_before[accept_edge] + 3;
   endfunction
 
+  // LANE 0 REFERENCE
+  // Lane 0 alone, started in cycle lane_start on the steady sample 127 + j0 at zero delay, with tap set taps_before
+  // until the switch cycle tap_written and taps_after from then on.
+  localparam int PROTOTYPE [32] = '{-1, -4, -9, -18, -27, -33, -30, -15, 20, 74, 148, 235, 326, 409, 473, 508,
+    508, 473, 409, 326, 235, 148, 74, 20, -15, -30, -33, -27, -18, -9, -4, -1};
+  localparam int SAMPLE_I = 127;
+  localparam int SAMPLE_Q = 0;
+
+  int lane_start;
+  int tap_written;
+  bit [15:0] taps_before [4];
+  bit [15:0] taps_after [4];
+
+  function automatic int round_off(input longint value, input int bits);
+    longint negative = (value < 0) ? 1 : 0;
+    return int'((value + (longint'(1) <<< (bits - 1)) - negative) >>> bits);
+  endfunction
+
+  function automatic int clamp(input int value, input int low, input int high);
+    if (value > high) return high;
+    if (value < low) return low;
+    return value;
+  endfunction
+
+  // The tap copy delays a TAP write by one cycle, so z(c) uses the taps of cycle c - 4.
+  function automatic void lane_output(input int c, output int out_i, output int out_q);
+    longint sum_i = 0;
+    longint sum_q = 0;
+    out_i = 0;
+    out_q = 0;
+    if (c - 1 < lane_start) return;
+    for (int j = 0; j < taps; j++) begin
+      bit [15:0] tap = (c - 4 >= tap_written) ? taps_after[j] : taps_before[j];
+      int tap_i = int'(signed'(tap[7:0]));
+      int tap_q = int'(signed'(tap[15:8]));
+      if (c - 11 - j >= lane_start) begin
+        sum_i += tap_i * SAMPLE_I - tap_q * SAMPLE_Q;
+        sum_q += tap_i * SAMPLE_Q + tap_q * SAMPLE_I;
+      end
+    end
+    out_i = clamp(round_off(sum_i, 8), -512, 511);
+    out_q = clamp(round_off(sum_q, 8), -512, 511);
+  endfunction
+
+  // Lane 0 sits in bin -2, so its IDFT output is 512 (-j)^p z and needs no twiddle constant.
+  function automatic void dac_sample(input int c, input int p, output int code_i, output int code_q);
+    longint sum_i = 0;
+    longint sum_q = 0;
+    for (int m = 0; m < 4; m++) begin
+      int z_i;
+      int z_q;
+      int v_i;
+      int v_q;
+      int rotated;
+      lane_output(c - 7 - m, z_i, z_q);
+      v_i = 512 * z_i;
+      v_q = 512 * z_q;
+      for (int r = 0; r < p % 4; r++) begin
+        rotated = v_q;
+        v_q = -v_i;
+        v_i = rotated;
+      end
+      sum_i += PROTOTYPE[p + 8 * m] * v_i;
+      sum_q += PROTOTYPE[p + 8 * m] * v_q;
+    end
+    code_i = clamp(round_off(sum_i, 19), -127, 127);
+    code_q = clamp(round_off(sum_q, 19), -127, 127);
+  endfunction
+
   // TESTS
   // Lane k alone, fed a constant full-scale sample. Its first nonzero output is 18 cycles after the switch, and
   // after the disable the last branch history carries it for ten more cycles.
@@ -273,6 +346,80 @@ module register_port_tb;
     if (last_nonzero != stop + 10)
       miss("switch_cycle", $sformatf("lane %0d disabled in cycle %0d: last output in cycle %0d, expected %0d", lane,
         stop, last_nonzero, stop + 10));
+    steady = 0;
+    quiet_from = stop + 11;
+  endtask
+
+  // TAP_0_0 goes from the lane's own taps to -128 + j64 while lane 0 runs. Every DAC sample from the lane's start
+  // to 24 cycles after the switch is compared with the reference.
+  localparam bit [15:0] NEW_TAP = 16'h4080;
+
+  task automatic tap_switch();
+    int last;
+    int first_wrong = -1;
+    int wrong = 0;
+    int offset;
+    int stop;
+    string detail;
+    bit moves = 0;
+
+    for (int j = 0; j < 4; j++) begin
+      taps_before[j] = 16'(shadow[tap_address(0, j)]);
+      taps_after[j] = taps_before[j];
+    end
+    taps_after[0] = NEW_TAP;
+
+    steady_lane = 0;
+    steady = 1;
+    wait_clk(4);
+    access(1, ENABLE_ADDRESS, 32'd1);
+    lane_start = switch_cycle();
+    wait_clk(LATENCY + 20);
+    access(1, tap_address(0, 0), 32'(NEW_TAP));
+    tap_written = switch_cycle();
+    last = tap_written + LATENCY + 6;
+    wait_clk(LATENCY + 10);
+
+    // compare
+    for (int c = lane_start; c <= last; c++) begin
+      string samples = "";
+      for (int p = 0; p < 8; p++) begin
+        int code_i;
+        int code_q;
+        int read_i = int'(signed'(dac_i_at[c][8 * p +: 8]));
+        int read_q = int'(signed'(dac_q_at[c][8 * p +: 8]));
+        dac_sample(c, p, code_i, code_q);
+        if (samples == "" && (read_i != code_i || read_q != code_q))
+          samples = $sformatf("sample %0d reads (%0d, %0d), expected (%0d, %0d)", p, read_i, read_q, code_i, code_q);
+      end
+      if (samples != "") begin
+        wrong++;
+        if (first_wrong < 0) begin
+          first_wrong = c;
+          detail = samples;
+        end
+      end
+    end
+    if (wrong > 0) begin
+      offset = first_wrong - tap_written;
+      miss("tap_switch", $sformatf("TAP_0_0 written in cycle s = %0d: cycle s %s %0d is the first of %0d wrong, %s",
+        tap_written, (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset, wrong, detail));
+    end
+
+    // The old and new taps must differ at the ports, or a switch in the wrong cycle would pass.
+    for (int p = 0; p < 8; p++) begin
+      int old_i;
+      int old_q;
+      int new_i;
+      int new_q;
+      dac_sample(tap_written - 1, p, old_i, old_q);
+      dac_sample(last, p, new_i, new_q);
+      if (old_i != new_i || old_q != new_q) moves = 1;
+    end
+    if (!moves) miss("tap_switch", "the old and new taps give the same DAC samples");
+
+    access(1, ENABLE_ADDRESS, 32'd0);
+    stop = switch_cycle();
     steady = 0;
     quiet_from = stop + 11;
   endtask
@@ -400,6 +547,7 @@ module register_port_tb;
     reset_shadow();
 
     for (int k = 0; k < 4; k++) lane_start_stop(k);
+    tap_switch();
     walking_one();
     held_fields();
     core_reset_wait();
