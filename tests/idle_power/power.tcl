@@ -25,18 +25,10 @@ foreach path [list $::env(DATABASE) $workload_activity $idle_activity] {
 
 # LIBRARIES AND LAYOUT
 set platform $::env(FLOW_HOME)/platforms/asap7
-source $platform/liberty_suppressions.tcl
-foreach flavour {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]]
-    if {![llength $found]} {
-      puts "FAIL input: no $group $flavour Liberty at $corner"
-      exit 1
-    }
-    read_liberty [lindex $found 0]
-  }
+source tests/kit_liberty.tcl
+if {![read_kit_liberty $corner]} {
+  exit 1
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(DATABASE)
 set clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -18,19 +18,11 @@ foreach path [list $::env(DATABASE) $::env(WORKLOAD_VCD) $::env(SPEF)] {
 
 # LIBRARIES, LAYOUT AND ACTIVITY
 set platform $::env(FLOW_HOME)/platforms/asap7
-source $platform/liberty_suppressions.tcl
-foreach flavour {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]]
-    if {![llength $found]} {
-      puts "FAIL input: no $group $flavour Liberty at $corner"
-      puts "RESULT ir_drop FAIL"
-      exit 1
-    }
-    read_liberty [lindex $found 0]
-  }
+source tests/kit_liberty.tcl
+if {![read_kit_liberty $corner]} {
+  puts "RESULT ir_drop FAIL"
+  exit 1
 }
-read_liberty $platform/lib/NLDM/$macro_master.lib
 read_db $::env(DATABASE)
 set clock_tree_built 1
 read_sdc constraints/func.sdc
