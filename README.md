@@ -46,9 +46,9 @@ Full-load power on the bench's sustained window at TT is 37.5 mW in the standard
 
 ## Status
 
-Closed for release 2.0: release 1.1's function in the RTL, model, vectors and specification; the timing changes for 0.833 ns (registered tap copy beside each FIR, address decode in `reg_clk`, `sc_valid` captured per lane, the FIR's fraction byte a stage earlier); spare cells placed and fixed before the design's cells; the tree-pin slew margin; the flow to GDS and views at 0.833 ns; the sign-off run (SIGNOFF OPEN, three items in tb/pending); the project's own checks (scan shift through all nine chains, four-state reset, clock insertion, skew and tree-pin slew, Vt mix, idle power in percent and mW, IR drop, clock gating, stale SRAM words, spare cells), each seen to fail on its bad case; the own register-port testbench, which runs `reg_clk` at 5.0 ns and catches four survivors of the second mutant draw.
+Closed for release 2.0: release 1.1's function in the RTL, model, vectors and specification; the timing changes for 0.833 ns (registered tap copy beside each FIR, address decode in `reg_clk`, `sc_valid` captured per lane, the FIR's fraction byte a stage earlier); spare cells placed and fixed before the design's cells; the tree-pin slew margin; the flow to GDS and views at 0.833 ns; the sign-off run (SIGNOFF OPEN, three items in tb/pending); the project's own checks (scan shift through all nine chains, four-state reset, clock insertion, skew and tree-pin slew, Vt mix, idle power in percent and mW, IR drop, clock gating, stale SRAM words, spare cells), each seen to fail on its bad case; the own register-port testbench, which runs `reg_clk` at 5.0 ns, checks the exact switch cycle of ENABLE and TAP writes, and catches four survivors of the second mutant draw.
 
-Open, in tb/pending: sign-off's bench clock item, power and IR drop, all from the fixed testbench's `reg_clk`. Open and listed in [doc/verification.rst](doc/verification.rst): mutant survivors that change only power or the SRAM slot, caught by the own clock-gating test and stale-word proof instead; mutant 106 (an argument, not a proof); no test checks a TAP write at its exact switch cycle. The Liberty views carry no OCV derate and one clock-to-output per edge, the late one, with no early arc ([runs/views.rst](runs/views.rst)).
+Open, in tb/pending: sign-off's bench clock item, power and IR drop, all from the fixed testbench's `reg_clk`. Open and listed in [doc/verification.rst](doc/verification.rst): mutant survivors that change only power or the SRAM slot, caught by the own clock-gating test and stale-word proof instead; mutant 106 (an argument, not a proof); the exact switch cycle of a TAP write is checked on one tap of one lane only. The Liberty views carry no OCV derate and one clock-to-output per edge, the late one, with no early arc ([runs/views.rst](runs/views.rst)).
 
 ## Use
 
