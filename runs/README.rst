@@ -167,9 +167,20 @@ Liberty view is an estimate.
      - 52,123
      - 7,462.9
    * - F4
-     - v2.0 (tag)
+     - 72ecc65 (v2.0)
      - 4
      - GDS, whole sign-off at 0.833 ns, SIGNOFF OPEN, recorded
+     - +19.1
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 55,080
+     - 7,729.5
+   * - R3
+     - 72ecc65, clean clone, release 2.0
+     - 4
+     - ``make signoff``, SIGNOFF OPEN (three items in tb/pending)
      - +19.1
      - 0
      - +10.1 (FF)
@@ -189,8 +200,8 @@ Records
   ``shift`` and the hold margin.
 - ``views.rst``: the hand-off views and their timing arcs against the block's
   own timing.
-- ``release.rst``: runs R1 and R2, ``make signoff`` on a clean clone of each
-  release commit.
+- ``release.rst``: runs R1, R2 and R3, ``make signoff`` on a clean clone of
+  each release commit.
 - ``eco1.rst``: run E1, the release 1.1 ECO, what failed on the way, and the
   figures before and after. The ECO's scripts are in commit 4b3c6e1.
 - ``speed-grade.rst``: runs T0, T1 and F4, release 2.0 at 0.833 ns, the path

@@ -1,6 +1,43 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+Run R3 is release 2.0: ``make signoff`` once on a clean clone of commit
+72ecc65 (tag v2.0), with an empty build folder, on 8 threads. It rebuilt
+synthesis, the floorplan with the spare cells, power grid, scan, placement,
+clock tree, routing, the timing ECO stage, threshold recovery, fill, GDS and
+the hand-off views, and ran the whole sign-off and the project's own checks.
+It took 4,524 s (75 minutes) and exited 0.
+
+::
+
+    OPEN  bench        14 of 15 items passed
+    OPEN  ir           0 of 1 items passed
+    OPEN  power        3 of 4 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF OPEN cdpc (not signed off): 26 passed; open: bench, power, ir;
+      not applicable: lock, frozen, antenna, rebuilt, levels
+
+    RESULT scan_shift PASS chains 9 flops 5600 longest 691
+    RESULT four_state PASS taps 2-4 cycles_after_reset 1431 unknown_outputs 0
+    RESULT clock_tree PASS insertion_ps 282.7 skew_ps 33.9 slew_ps 48.2
+    RESULT vt_mix PASS slvt_pct 4.20 rvt_pct 91.94 lvt_pct 3.87 cells 55080
+    RESULT idle_power PASS ratio_pct 3.53 idle_mw 1.324 idle_limit_mw 4.59 workload_mw 37.500 corner TT
+    RESULT ir_drop PASS vdd_pct 1.87 vss_pct 1.62 sram_mw 10.20 corner TT
+    RESULT clock_gating PASS taps 2-4 flush_edges 16 drain_edges 16 disables_measured 13 4
+    RESULT stale_words PASS proof k-induction depth 6
+    RESULT spare_cells PASS groups 62 share_pct 0.99
+
+The three open items are those of run F4, listed in tb/pending with their
+cause, the testbench's ``reg_clk`` at five ``clk`` periods. Every stage
+report from placement to the final stage and the routed netlist equal F4's,
+and so do the sign-off figures but the bench's simulation time (0.53 s
+against 0.61 s). The figures of the README and of the speed-grade record
+therefore stand for R3. The lock check is not applicable in a clone
+elsewhere. Run F4, in the working checkout, passed it.
+
 Release 1.1
 -----------
 

@@ -274,4 +274,5 @@ figures are not comparable: release 1.1's comes from sign-off's analysis, and
 release 2.0's from the own check, which reads the drop as OpenROAD's static
 analysis gives it with the SRAMs loaded more heavily.
 
-Not run on F4: the release run (``make signoff`` on a clean clone).
+Run R3, ``make signoff`` on a clean clone of the same commit, gave the same
+database and figures (release.rst).

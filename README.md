@@ -4,13 +4,13 @@ Nocera-CDPC is the chromatic-dispersion pre-compensator for one polarization of 
 
 <img src="runs/layout.png" width="300" alt="cdpc routed at 1.2 GHz: four SRAMs in facing pairs on the west side, DAC pins on the east edge">
 
-**Release 2.0** is the commit tagged v2.0, the 1.2 GHz grade on a new base layout. Run F4 (working checkout of that commit) gives **SIGNOFF OPEN** for `cdpc` at 0.833 ns: every sign-off check passes but three, which stand in [tb/pending](tb/pending) and all come from the fixed testbench, which runs `reg_clk` at five `clk` periods (4.14 and 4.18 ns where `reg_clk` is 5.0 ns). Sign-off's bench check notes the `reg_clk` period, and its power check refuses the workload run for the same reason, so its IR-drop check has no power to work from. The project's own checks pass on the routed database, and the own IR-drop check stands in for sign-off's. Release 2.0 is therefore not signed off. No release run (`make signoff` on a clean clone) has been made of it yet.
+**Release 2.0** is commit 72ecc65 (tag v2.0), the 1.2 GHz grade on a new base layout. Later commits add tests and notes only. Run F4 (working checkout of that commit) gives **SIGNOFF OPEN** for `cdpc` at 0.833 ns: every sign-off check passes but three, which stand in [tb/pending](tb/pending) and all come from the fixed testbench, which runs `reg_clk` at five `clk` periods (4.14 and 4.18 ns where `reg_clk` is 5.0 ns). Sign-off's bench check notes the `reg_clk` period, and its power check refuses the workload run for the same reason, so its IR-drop check has no power to work from. The project's own checks pass on the routed database, and the own IR-drop check stands in for sign-off's. Release 2.0 is therefore not signed off. Run R3, `make signoff` on a clean clone of 72ecc65 (75 minutes on 8 threads, [runs/release.rst](runs/release.rst)), rebuilt the same database and gave the same verdict and figures.
 
 **Release 1.1** is commit 4b3c6e1 (1.0 GHz, DAC codes -127 to +127 by an ECO on the release 1.0 database) and **release 1.0** is commit 381ea4c (1.0 GHz). Each is rebuilt from a clean checkout of its commit with `make signoff`, which gave **SIGNOFF PASS** for `cdpc` and `cdpc_eco1` in run R2 and for `cdpc` in run R1, with the project's own checks passing ([runs/release.rst](runs/release.rst)). The main line no longer carries the release 1.1 ECO.
 
 ## Targets and results
 
-Release 2.0 figures are from run F4 ([runs/speed-grade.rst](runs/speed-grade.rst)), release 1.1 figures from run E1, which run R2 reproduced. Slack is from the sign-off run, with extracted parasitics and 5% OCV, unless the last column says otherwise.
+Release 2.0 figures are from run F4 ([runs/speed-grade.rst](runs/speed-grade.rst)), which run R3 reproduced, release 1.1 figures from run E1, which run R2 reproduced. Slack is from the sign-off run, with extracted parasitics and 5% OCV, unless the last column says otherwise.
 
 | target | limit | release 2.0 (F4) | release 1.1 (E1) | from |
 | --- | --- | --- | --- | --- |
