@@ -276,3 +276,5 @@ analysis gives it with the SRAMs loaded more heavily.
 
 Run R3, ``make signoff`` on a clean clone of the same commit, gave the same
 database and figures (release.rst).
+``make own-checks-cases`` on F4's database saw each of the 17 bad cases of
+the own checks fail on its own item.
