@@ -162,7 +162,8 @@ Every code on ``dac_i`` and ``dac_q`` lies in -127 to +127. A sample whose
 rounded value is -128 or below reads -127 (8'h81), and one of +128 or above
 reads +127 (8'h7F), so 8'h80 never appears.
 
-The releases differ as follows. The ID register reads the same in all three.
+The releases differ as follows. The ID register reads the same up to
+release 2.0.1, and release 2.1 moves its version field to 0x02.
 
 - Release 1.0 runs ``clk`` at 1.0 GHz and gives -128 (8'h80) for every
   sample whose rounded value is -128 or below.
@@ -171,8 +172,12 @@ The releases differ as follows. The ID register reads the same in all three.
   TAP write to the lane outputs one ``clk`` cycle later than releases 1.0
   and 1.1 (see Outcomes where requests meet).
 
+- Release 2.0.1 is release 2.0's layout, signed off with a new testbench.
+- Release 2.1 is release 2.0.1 with the clamp status register CLIP and ID
+  version 0x02, made in metal only.
+
 Apart from these, the codes, the timing of ``dac_valid`` and ``dac_*`` in
-``clk`` cycles, and every register are the same in all three releases.
+``clk`` cycles, and every register are the same in all releases.
 
 Registers
 ---------
@@ -191,13 +196,20 @@ zero, and writes to them are ignored. Both are acknowledged.
    * - 0x00
      - ID
      - read only
-     - 0x4344_01tt
-     - bits 31:16 0x4344, bits 15:8 version 0x01, bits 7:0 ``TAPS`` (tt)
+     - 0x4344_02tt
+     - bits 31:16 0x4344, bits 15:8 version 0x02 (0x01 up to release
+       2.0.1), bits 7:0 ``TAPS`` (tt)
    * - 0x01
      - ENABLE
      - read, write
      - 0
      - bit k enables subcarrier k, bits 3:0; other bits read zero
+   * - 0x02
+     - CLIP
+     - read, write 1 to clear
+     - 0
+     - bit 0 is set when a DAC code has been limited; other bits read zero
+       (release 2.1; an unused address before)
    * - 0x08 + 8k
      - DELAY_k
      - read, write
@@ -212,6 +224,14 @@ zero, and writes to them are ignored. Both are acknowledged.
 
 A write of DELAY_k with a value above 500 (in bits 31:0) stores 500. TAP_k_j
 for j at or above ``TAPS`` is an unused address. A write to ID is ignored.
+
+CLIP. A code is limited when the rounded sum of its branch lies outside -127
+to +127, the rounded -128 included, and the code takes the limit. Any of the
+sixteen codes (eight samples, I and Q) sets bit 0. The bit is in CLIP from
+the cycle after the limited code is on ``dac_*``, and stays until software
+writes 1 to bit 0 or the core resets. The specification gives the exact
+cycles (Cycle-exact behaviour, equation 7). Addresses 0x03 to 0x07 are
+unused.
 
 Outcomes where requests meet
 ----------------------------
@@ -252,6 +272,45 @@ Register accesses:
    * - write of bits that a register does not have
      - ignored (ENABLE bits 31:4, TAP bits 31:16); a DELAY value above 500
        stores 500
+
+Clamp status (release 2.1). Cycle c is the cycle in which the limited code
+is on ``dac_*``, and s the switch cycle of the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - read with s >= c + 2
+     - bit 0 reads 1 (unless a clearing write or a core reset came between)
+   * - read with s = c + 1
+     - returns CLIP as it was before that code; the next read returns 1
+   * - write of CLIP with bit 0 set, no limited code in cycle s - 1
+     - CLIP is 0 from cycle s; ``csr_rdata`` is zero, as for every write
+   * - write of CLIP with bit 0 set, limited code in cycle s - 1
+     - the set wins and CLIP stays 1
+   * - write of CLIP with bit 0 low
+     - acknowledged, CLIP unchanged, whatever the other bits
+   * - limited codes in many cycles
+     - CLIP reads 1 until cleared; the number of codes is not kept
+   * - ``rst_n`` asserted with CLIP set
+     - CLIP is 0 from the second cycle of R, and a limited code in the
+       cycle before R or during it does not set it
+   * - limited code in the cycle before R begins
+     - the reset wins and CLIP reads 0 after the reset
+   * - access in the first cycle after the core reset ends
+     - a read returns 0; a clearing write leaves 0
+   * - ``reg_rst_n`` alone with CLIP set, in mid-traffic
+     - CLIP keeps its value and the core goes on setting it; the first
+       access after the register reset reads it as it stands
+   * - clearing write abandoned by ``reg_rst_n``
+     - took effect whole or not at all, which a read shows
+   * - both resets
+     - CLIP is 0, as with ``rst_n`` alone
+   * - lanes disabled, bank drained (idle)
+     - codes are zero and never set CLIP; CLIP keeps its value
+   * - read of 0x03 to 0x07
+     - zero, as for every unused address
 
 Writes while the lanes run:
 

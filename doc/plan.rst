@@ -279,6 +279,12 @@ cycle c, or zero if ``sc_valid`` is low in c.
 6. ``dac_valid`` in cycle c is ``sc_valid`` of cycle c - 18, and 0 if R was 1
    in any of the cycles c - 18 to c - 1.
 
+7. Clamp status (release 2.1). L(c) is 1 when any of the sixteen values
+   that sat127 receives in equation 5 for cycle c, before the reset term, lies
+   outside -127 to +127 (the rounded value -128 included). Then
+   CLIP(c+1) = 0 if R(c) = 1, else 1 if L(c) = 1, else 0 if a write of CLIP
+   with bit 0 set has its switch cycle at c + 1, else CLIP(c).
+
 The samples that precede a lane's start therefore read as zero, so a lane
 behaves as if its history were zero, whatever the SRAM holds. Every register
 in the lanes and the bank that these equations do not force to zero is
@@ -454,6 +460,42 @@ Both resets together clear everything above. Released in either order, the
 block is ready when both have ended and a register access then completes
 normally. An access that starts in the first ``reg_clk`` cycle after
 ``reg_rst_n`` ends is accepted.
+
+Clamp status
+------------
+
+Release 2.1 adds the status register CLIP at address 0x02. Its bit 0 tells
+software that a DAC code has been limited since it last cleared the bit, so
+that the digital back-off ahead of the block can be set on a live link. The
+set path has one register stage. Four stage flops, one beside each pair of
+branches (0 and 1, 2 and 3, 4 and 5, 6 and 7), take the OR of that pair's
+four clamp selects at the edge that loads the codes, and the CLIP flop takes
+the OR of the four stage flops at the next edge (equation 7). A limited code
+on ``dac_*`` in cycle c is therefore in CLIP from cycle c + 1, and a read
+whose switch cycle s is c + 2 or later returns it, since a read returns the
+register as it stands in cycle s - 1.
+
+- A write with bit 0 set clears CLIP at its switch cycle, unless a limited
+  code was on ``dac_*`` in the cycle before. The set then wins and the bit
+  stays 1. A write with bit 0 low changes nothing, and bits 31:1 are ignored
+  and read zero.
+- The core reset R clears CLIP, as it clears the configuration, and wins
+  over a set in the same cycle. The stage flops have no reset. While R lasts
+  the lanes feed zeros, so L is 0 from the twelfth cycle of R on, and it is 0 in
+  the cycle after R ends, because R lasts at least 32 cycles. A code that the
+  reset forced to zero therefore never sets CLIP.
+- The register reset alone leaves CLIP, as it leaves the configuration, and
+  the core keeps setting it. A clearing write abandoned by the register
+  reset has taken effect whole or not at all.
+- The stage flops run on the bank's gated clock, which runs while the bank
+  drains and in reset, and the CLIP flop on the free clock of the
+  configuration registers. In idle the stage flops hold zero.
+
+The port decodes address 0x02 into one more select flop in ``reg_clk``, the
+last of the one-hot select (23 flops at ``TAPS`` = 4), which crosses with the
+other captured fields. CLIP is read through the same read-data hold and
+handshake as every other register. The ID register's version field reads
+0x02 in release 2.1.
 
 Register port
 -------------
@@ -687,6 +729,16 @@ keeps its absolute value. Release 2.0 changes the following:
 - The IR analysis scales the SRAM load to the clock.
 - Idle power is held to a fixed power as well as to the ratio.
 - The clock tree aims for more slew margin at SS.
+
+Release 2.0.1 signs off release 2.0's layout with testbench release
+2.0.1 and adds nothing to the design.
+
+Release 2.1 adds the clamp status register CLIP and moves the ID register's
+version field to 0x02. It is made on release 2.0.1's routed database by
+wiring spare cells in metal only. Every cell keeps its master and place, fill
+included, so a chip built from release 2.0 can take release 2.1 as a
+metal-mask change. Latency, throughput, every output code and every other
+register are those of release 2.0.1.
 
 Verification
 ------------
