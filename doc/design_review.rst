@@ -220,3 +220,70 @@ has been made yet.
        release 2.0's full load and to 4.59 mW, 15% of release 1.0's.
      - the own idle-power check (``tests/idle_power``) on the routed release
        2.0 netlist, with both figures
+
+The release 2.1 part of the plan, the clamp status register made in metal
+only, was reviewed by a reviewer with no part in it, for faults in ordinary
+operation, at limits and mode changes, and against the budgets. Four
+findings were shown and the plan was fixed, rows 22 to 25. A fifth, that the
+level ``cdpc_eco2`` would need a locked limits file of its own name, was
+tried: a configuration of that name that includes the locked ``cdpc`` limits
+passes sign-off's lock check. The reviewer found address 0x02 unused in
+release 2.0, the clearing write against a clamp defined, and the spare cells
+enough by type for the edit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 36
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - The set path needs flops that the frozen clock tree and scan plan did
+       not allow. Branch 7's clamp select lies about 180 um from the
+       register core, in a cone with little of the 833 ps left, so four OR
+       levels and that wire in RVT spares cannot reach CLIP in one cycle.
+       Stage flops are new clock sinks and unstitched flops, and the
+       patched RTL must hold the same stages or equivalence fails.
+     - serious
+     - One register stage of four flops, one per pair of branches, then the
+       CLIP flop, with the set latency in the specification. The six new
+       flops are listed by name in the frozen clock-tree exception, stitched
+       into chains and present in the patched RTL.
+     - sign-off's frozen, equiv and slack checks on ``cdpc_eco2``, the own
+       scan-shift check on the ECO database, and the exact set cycle in
+       ``+test=clip`` of the patched testbench
+   * - 23
+     - A core reset could set CLIP for a code that never reaches ``dac_*``.
+       A sum that rounds to +130 sits in the branch when ``rst_n`` falls,
+       the code register is cleared, and a set path without reset loads the
+       clamp at the same edge.
+     - minor
+     - ``rst_n`` clears CLIP and wins over a set in the same cycle. It lasts
+       at least 32 cycles, so the stage flops hold zero when it ends.
+     - ``+test=clip`` of the patched testbench: core reset alone in
+       mid-traffic with clamps, CLIP read after it and in the first access
+       after the reset ends
+   * - 24
+     - The new flops could join a chain or a crossing of the wrong domain.
+       The ``reg_clk`` select flop sits among ``clk`` configuration flops,
+       so the nearest chain is a ``clk`` chain, and the select flop read in
+       ``clk`` would be an unlisted crossing.
+     - minor
+     - Each flop joins the nearest chain of its own clock. The select flop
+       joins the captured selects in the handshake's crossing entry.
+     - sign-off's crossings check on ``cdpc_eco2`` and the own scan-shift
+       check through every chain of the ECO database
+   * - 25
+     - The CLIP reset rule contradicted the released reset rules. The plan
+       said that the register reset clears CLIP "as it clears every
+       register", while ``reg_rst_n`` alone keeps the configuration, so the
+       testbench and the RTL could read the rule in opposite ways.
+     - minor
+     - ``rst_n`` clears CLIP as it clears the configuration, and
+       ``reg_rst_n`` alone leaves it.
+     - ``+test=clip`` of the patched testbench: each reset alone in
+       mid-traffic with CLIP set, and both together, with CLIP read after
+       each

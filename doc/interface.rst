@@ -294,10 +294,10 @@ is on ``dac_*``, and s the switch cycle of the access.
    * - limited codes in many cycles
      - CLIP reads 1 until cleared; the number of codes is not kept
    * - ``rst_n`` asserted with CLIP set
-     - CLIP is 0 from the second cycle of R, and a limited code in the
-       cycle before R or during it does not set it
-   * - limited code in the cycle before R begins
-     - the reset wins and CLIP reads 0 after the reset
+     - CLIP is 0 from the second cycle of R, and no access can read it
+       in between, since the core starts none while R lasts
+   * - limited code in the cycle before R begins, or during R
+     - the reset wins, and CLIP reads 0 after the reset
    * - access in the first cycle after the core reset ends
      - a read returns 0; a clearing write leaves 0
    * - ``reg_rst_n`` alone with CLIP set, in mid-traffic

@@ -483,7 +483,8 @@ register as it stands in cycle s - 1.
   over a set in the same cycle. The stage flops have no reset. While R lasts
   the lanes feed zeros, so L is 0 from the twelfth cycle of R on, and it is 0 in
   the cycle after R ends, because R lasts at least 32 cycles. A code that the
-  reset forced to zero therefore never sets CLIP.
+  reset forced to zero therefore never sets CLIP. The same flush clears the
+  stage flops after a scan shift, which can leave scan data in them.
 - The register reset alone leaves CLIP, as it leaves the configuration, and
   the core keeps setting it. A clearing write abandoned by the register
   reset has taken effect whole or not at all.
@@ -503,7 +504,8 @@ Register port
 The port is a level request with a one-cycle acknowledge, synchronous to
 ``reg_clk``. The port decodes ``csr_addr`` in ``reg_clk``. When it accepts a
 request it captures ``csr_we``, ``csr_wdata`` and the decoded address, a
-one-hot select with one flop per register (22 at ``TAPS`` = 4), and holds
+one-hot select with one flop per register (22 at ``TAPS`` = 4, 23 in
+release 2.1), and holds
 them until the core's acknowledge has fallen again. An unused address selects
 nothing. The decode sits on the ``reg_clk`` side so that the core's write
 enables and read multiplexer start from a single flop each, which keeps the
@@ -765,3 +767,14 @@ write at s + 1, where its reading of cycle c - 3 gives the lane outputs the
 new tap from s + 4. It runs ``reg_clk`` at its own period, 5.0 ns unless a
 setting gives another, asynchronous to the 833 ps ``clk``, as does the
 project's own register-port testbench.
+
+Release 2.1 is verified with a copy of testbench release 2.0.1, patched for
+release 2.1. It computes L and CLIP by equation 7 beside the other
+equations, and checks every CLIP read whose accepting edge is known at its
+switch cycle s, against CLIP(s - 1). Reads take s by the same rule as
+writes. Its ``clip`` run drives limited and unlimited codes on every branch
+and checks the set cycle, clears that meet a set, writes with bit 0 low and
+each reset alone and together, with an access in the first cycle after each
+reset. It takes the first such access at the earliest switch cycle that the
+rule allows. Every vector line carries the model's L, which the testbench
+compares with its own.
