@@ -6,6 +6,8 @@ FLOW_DIR ?= build/flow
 CHECK_ODB ?= $(FLOW_DIR)/final.odb
 CHECK_PARASITICS ?= build/signoff/cdpc/parasitics
 VIEWS_DIR ?= build/views
+# After an ECO, the list of the spares that it wired
+SPARES_USED ?=
 
 .PHONY: own-checks own-checks-cases
 .PHONY: check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-clock-gating
@@ -15,7 +17,8 @@ VIEWS_DIR ?= build/views
 
 check-scan-shift:
 	@mkdir -p $(CHECKS_DIR)/logs
-	set -o pipefail; tests/scan_shift/check.sh $(CHECK_ODB) $(CHECKS_DIR)/scan_shift | tee $(CHECKS_DIR)/logs/scan_shift.log
+	set -o pipefail; SPARES_USED=$(SPARES_USED) tests/scan_shift/check.sh $(CHECK_ODB) $(CHECKS_DIR)/scan_shift \
+	  | tee $(CHECKS_DIR)/logs/scan_shift.log
 
 check-four-state:
 	@mkdir -p $(CHECKS_DIR)/logs
@@ -50,8 +53,8 @@ check-stale-words:
 
 check-spare-cells:
 	@mkdir -p $(CHECKS_DIR)/logs
-	set -o pipefail; DATABASE=$(CHECK_ODB) LIST=$(CHECKS_DIR)/spare_cells.txt openroad -no_init -threads 1 -exit \
-	  tests/spare_cells/check.tcl 2>&1 | tee $(CHECKS_DIR)/logs/spare_cells.log
+	set -o pipefail; DATABASE=$(CHECK_ODB) LIST=$(CHECKS_DIR)/spare_cells.txt SPARES_USED=$(SPARES_USED) \
+	  openroad -no_init -threads 1 -exit tests/spare_cells/check.tcl 2>&1 | tee $(CHECKS_DIR)/logs/spare_cells.log
 
 # The hand-off's timing models against the routed database that they were written from.
 check-views:
@@ -81,6 +84,7 @@ endef
 check-scan-shift-cases:
 	$(call expect_failure,scan_shift_swap,tests/scan_shift/check.sh $(CHECK_ODB) $(CHECKS_DIR)/scan_shift_swap tests/cases/scan_shift_swap.tcl,chain1:)
 	$(call expect_failure,scan_shift_inverter,tests/scan_shift/check.sh $(CHECK_ODB) $(CHECKS_DIR)/scan_shift_inverter tests/cases/scan_shift_inverter.tcl,chain2:)
+	$(call expect_failure,scan_shift_wired_spare,SPARES_USED=tests/cases/scan_shift_wired_spare.txt tests/scan_shift/check.sh $(CHECK_ODB) $(CHECKS_DIR)/scan_shift_wired_spare,chains: spare_5_flop)
 
 check-four-state-cases:
 	$(call expect_failure,four_state_rdata_reset,tests/four_state/check.sh $(CHECKS_DIR)/four_state_rdata_reset tests/cases/four_state_rdata_reset.patch,csr_rdata:)
@@ -101,6 +105,7 @@ check-idle-power-cases:
 
 check-spare-cells-cases:
 	$(call expect_failure,spare_cells_untied,DATABASE=$(CHECK_ODB) CASE=tests/cases/spare_cells_untied.tcl openroad -no_init -threads 1 -exit tests/spare_cells/check.tcl,spares:)
+	$(call expect_failure,spare_cells_listed_tied,DATABASE=$(CHECK_ODB) SPARES_USED=tests/cases/spare_cells_listed_tied.txt openroad -no_init -threads 1 -exit tests/spare_cells/check.tcl,used: spare_5_nor)
 
 check-ir-drop-cases:
 	$(call expect_failure,ir_drop_heavy_sram,$(IR_DROP) CASE=tests/cases/ir_drop_heavy_sram.tcl openroad -no_init -threads 4 -exit tests/ir_drop/ir_drop.tcl,drop:)

@@ -152,12 +152,27 @@ dict for {chain flops} $members {
   }
 }
 
-# Spare flops stay off the chains, with their scan inputs tied; every other scan flop is on one.
+# Spare flops stay off the chains, with their scan inputs tied; every other scan flop is on one. A spare that an ECO
+# wired, as its list in SPARES_USED names it, is a scan flop of the design.
+set wired {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {![file exists $::env(SPARES_USED)]} {
+    fail chains "$::env(SPARES_USED) does not exist"
+    exit 1
+  }
+  set channel [open $::env(SPARES_USED)]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> name]} {
+      dict set wired [string map [list "\[" "\\\[" "\]" "\\\]"] [string map [list "\\\[" "\[" "\\\]" "\]"] $name]] 1
+    }
+  }
+  close $channel
+}
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} continue
-  if {[string match $spare_prefix* [$inst getName]]} {
+  if {[string match $spare_prefix* [$inst getName]] && ![dict exists $wired [$inst getName]]} {
     incr spare_flops
     if {[dict exists $on_chain [$inst getName]]} {
       fail chains "spare [$inst getName] is on chain [dict get $on_chain [$inst getName]]"

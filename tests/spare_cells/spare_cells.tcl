@@ -1,5 +1,9 @@
-# Expects the settings, a block in spare_block and the procs fail and pass.
+# Expects the settings, a block in spare_block and the procs fail and pass. spare_used may list the spares that an
+# ECO wired, by instance, with their role and new function.
 set before $failures
+if {![info exists spare_used]} {
+  set spare_used {}
+}
 set spare_units [expr {double([$spare_block getDbUnitsPerMicron])}]
 set spare_core [$spare_block getCoreArea]
 
@@ -8,18 +12,96 @@ proc spare_area {master} {
   return [expr {[$master getWidth] * [$master getHeight] / $spare_units / $spare_units}]
 }
 
+# SPARES IN USE
+# A wired spare keeps its master and place, has every input on a net, at least one of them off the tie cells (a flop's
+# clock always), and drives a load.
+proc spare_tied {net} {
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_in_use {inst role entry} {
+  lassign $entry listed function
+  set name [$inst getName]
+  if {$listed ne $role && ![string match "*_$role" $listed]} {
+    fail used "$name is a $role, listed as $listed"
+  }
+  set free 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        fail used "$name/$pin is open"
+      } elseif {![spare_tied $net]} {
+        incr free
+      } elseif {$pin eq "CLK"} {
+        fail used "$name/CLK is tied, so the flop is on no clock"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      incr loads [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+    }
+  }
+  if {$free == 0} {
+    fail used "$name ($function) is listed as used, but every input is still tied"
+  }
+  if {$loads == 0} {
+    fail used "$name ($function) is listed as used, but its output drives nothing"
+  }
+}
+
+# The database escapes a bus bit's brackets, and a list may give the name either way.
+set listed_names $spare_used
+set spare_used {}
+dict for {name entry} $listed_names {
+  set plain [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+  set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] $plain]
+  if {[$spare_block findInst $name] eq "NULL" && [$spare_block findInst $escaped] ne "NULL"} {
+    set name $escaped
+  }
+  dict set spare_used $name $entry
+}
+
 # GROUPS
 # A group is the tie cell and one cell of each role, named under the prefix with the group's number.
+# An ECO may rename a spare that it wires: the list then gives its role, as spare_N_role or as the role alone.
 set groups {}
+set renamed {}
 set spare_cell_area 0.0
 set cell_area 0.0
 foreach inst [$spare_block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
   set cell_area [expr {$cell_area + [spare_area $master]}]
-  if {![regexp "^${spare_prefix}(\\d+)_(\\w+)\$" [$inst getName] -> group role]} continue
+  set name [$inst getName]
+  if {[regexp "^${spare_prefix}(\\d+)_(\\w+)\$" $name -> group role]} {
+    dict set groups $group $role $inst
+  } elseif {[dict exists $spare_used $name]} {
+    set listed [lindex [dict get $spare_used $name] 0]
+    if {[regexp "^${spare_prefix}(\\d+)_(\\w+)\$" $listed -> group role]} {
+      dict set groups $group $role $inst
+    } else {
+      dict lappend renamed $listed $inst
+    }
+  } else {
+    continue
+  }
   set spare_cell_area [expr {$spare_cell_area + [spare_area $master]}]
-  dict set groups $group $role $inst
+}
+dict for {name entry} $spare_used {
+  if {[$spare_block findInst $name] eq "NULL"} {
+    fail used "$name is listed as used but is not in the database"
+  }
 }
 set planned [expr {[llength [dict keys $pair_centre]] * $spare_channels}]
 foreach {grid shape} $spare_grids {
@@ -30,11 +112,18 @@ if {[dict size $groups] != $planned} {
 }
 set roles [dict create tie $spare_tie {*}$spare_group]
 set centres {}
+set used 0
 dict for {group members} $groups {
   dict for {role master} $roles {
     if {![dict exists $members $role]} {
-      fail spares "group $group has no $role"
-      continue
+      if {[dict exists $renamed $role] && [llength [dict get $renamed $role]]} {
+        set inst [lindex [dict get $renamed $role] 0]
+        dict set renamed $role [lrange [dict get $renamed $role] 1 end]
+        dict set members $role $inst
+      } else {
+        fail spares "group $group has no $role"
+        continue
+      }
     }
     set inst [dict get $members $role]
     set name [$inst getName]
@@ -43,6 +132,12 @@ dict for {group members} $groups {
     }
     if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
       fail spares "$name is [$inst getPlacementStatus], not fixed"
+    }
+
+    if {[dict exists $spare_used $name]} {
+      incr used
+      spare_in_use $inst $role [dict get $spare_used $name]
+      continue
     }
 
     # Inputs on the group's own tie cell, outputs open
@@ -73,6 +168,11 @@ dict for {group members} $groups {
   if {[dict exists $members nand]} {
     set box [[dict get $members nand] getBBox]
     lappend centres [list $group [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+dict for {role left} $renamed {
+  foreach inst $left {
+    fail used "[$inst getName] is listed as $role, but no group lacks one"
   }
 }
 set share [expr {$cell_area > 0 ? 100 * $spare_cell_area / $cell_area : 0}]
@@ -129,6 +229,6 @@ foreach flush $srams {
   }
 }
 if {$failures == $before} {
-  pass spares [format "%d groups, %.1f um2, %.2f%% of the standard-cell area, every grid cell and channel holds one" \
-    [dict size $groups] $spare_cell_area $share]
+  pass spares [format "%d groups, %.1f um2, %.2f%% of the standard-cell area, every grid cell and channel holds one, %d in use" \
+    [dict size $groups] $spare_cell_area $share $used]
 }
