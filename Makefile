@@ -131,11 +131,19 @@ $(eval $(call views_of,$(FLOW_DIR),$(VIEWS_DIR)))
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
 # SIGN-OFF
-# Both the sign-off run and the project's own checks run, and either failing fails the target.
-signoff: $(FLOW_DIR)/final.gds $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+# Both the sign-off run and the project's own checks run, and either failing fails the target. Release 2.0.1 is signed
+# off first, then the release 2.1 ECO on its database, and the target fails if either level fails.
+.PHONY: signoff-cdpc
+signoff-cdpc: $(FLOW_DIR)/final.gds $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@status=0; \
 	  signoff run signoff/cdpc.toml -j $(SIGNOFF_JOBS) --out build/signoff/cdpc || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  exit $$status
+
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-cdpc || status=1; \
+	  $(MAKE) --no-print-directory eco2-signoff || status=1; \
 	  exit $$status
 
 # FLOORPLAN CHECK
@@ -162,3 +170,5 @@ check-floorplan-cases: $(FLOW_DIR)/place.odb
 include tests/tests.mk
 
 include tests/own_checks.mk
+
+include eco/eco2.mk

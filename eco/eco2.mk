@@ -1,0 +1,81 @@
+# RELEASE 2.1: CLAMP STATUS REGISTER
+# The patch applies to a copy of the release 2.0.1 sources. The copy's synthesis gives sign-off its reference netlist,
+# and the ECO stage wires spare cells into the routed release 2.0.1 database in metal only.
+# eco/eco2.patch is generated, by 'git diff main -- rtl model tb tests/cases design.json doc/plan.rst' in a checkout of
+# the release 2.1 source branch.
+ECO2_DIR = build/eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_PATCH = eco/eco2.patch
+# The own checks run inside the copy, so it also holds the constraints and flow scripts that they read.
+ECO2_SOURCES = design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.v model/*.py) doc/plan.rst \
+  $(shell find tests -type f -not -path '*/__pycache__/*' | sort) $(wildcard constraints/*.sdc flow/*.tcl)
+ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+
+.PHONY: eco2-source eco2-synth eco2 eco2-views eco2-signoff eco2-own-checks
+
+# PATCHED COPY
+# The bench's planted faults are written against the copy's root. Sign-off plants a fault from the project's root,
+# where the copy lies under the build folder, so each is also written with its paths moved there.
+ECO2_FAULTS = $(ECO2_DIR)/faults
+
+$(eval $(call stamp,source,$(ECO2_SOURCES) $(ECO2_PATCH),,$(ECO2_DIR)))
+$(ECO2_SRC)/design.json: $(ECO2_DIR)/stamps/source
+	rm -rf $(ECO2_SRC) $(ECO2_FAULTS)
+	mkdir -p $(ECO2_SRC) $(ECO2_FAULTS)
+	cp --parents $(ECO2_SOURCES) $(ECO2_SRC)/
+	patch -p1 --no-backup-if-mismatch --forward --batch -d $(ECO2_SRC) < $(ECO2_PATCH)
+	@for fault in $(ECO2_SRC)/tests/cases/cdpc_eco2_*.patch; do \
+	  [ -e $$fault ] || continue; \
+	  sed -E 's#^(--- a/|\+\+\+ b/)#\1$(ECO2_SRC)/#; s#^diff --git a/(.*) b/(.*)#diff --git a/$(ECO2_SRC)/\1 b/$(ECO2_SRC)/\2#' \
+	    $$fault > $(ECO2_FAULTS)/$$(basename $$fault); \
+	done
+$(ECO2_RTL): $(ECO2_SRC)/design.json ;
+eco2-source: $(ECO2_SRC)/design.json
+
+# SYNTHESIS OF THE PATCHED COPY
+ECO2_FLOW = $(ECO2_DIR)/flow
+ECO2_SYNTH = $(ECO2_FLOW)/results/asap7/cdpc/base/1_2_yosys.v
+ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO2_FLOW) \
+  RTL_DIR=$(ECO2_SRC)/rtl NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+$(eval $(call stamp,synth,$(ECO2_RTL) flow/config.mk constraints/flow.sdc,$(FLOW_HOME) $(DONT_USE_CELLS),$(ECO2_DIR)))
+$(ECO2_SYNTH): $(ECO2_DIR)/stamps/synth
+	$(ECO2_ORFS) clean_synth
+	$(ECO2_ORFS) synth
+eco2-synth: $(ECO2_SYNTH)
+
+# ECO STAGE
+# The stage reads the routed release 2.0.1 database and the copy's synthesis, whose registers it matches by name.
+ECO2_INPUT = $(FLOW_DIR)/final.odb
+ECO2_SCRIPT ?= eco/eco2.tcl
+ECO2_TCL = $(sort $(FLOW_TCL) $(BACKEND) $(wildcard $(shell grep -ho 'flow/[A-Za-z0-9_]*\.tcl' $(ECO2_SCRIPT) 2>/dev/null)))
+$(eval $(call stamp,final,$(ECO2_INPUT) $(ECO2_SYNTH) $(ECO2_SCRIPT) $(ECO2_TCL),,$(ECO2_DIR)))
+$(ECO2_DIR)/final.odb: $(ECO2_DIR)/stamps/final
+	@mkdir -p $(ECO2_DIR)/logs
+	INPUT=$(ECO2_INPUT) OUTPUT=$@ REFERENCE=$(ECO2_SYNTH) $(OPENROAD) $(ECO2_SCRIPT) 2>&1 | tee $(ECO2_DIR)/logs/final.log
+$(ECO2_DIR)/final_spares.txt: $(ECO2_DIR)/final.odb ;
+$(eval $(call gds,$(ECO2_DIR)))
+eco2: $(ECO2_DIR)/final.gds
+
+# VIEWS OF RELEASE 2.1
+ECO2_VIEWS = build/views-eco2
+$(eval $(call views_of,$(ECO2_DIR),$(ECO2_VIEWS)))
+eco2-views: $(addprefix $(ECO2_VIEWS)/,$(VIEW_FILES))
+views: eco2-views
+
+# SIGN-OFF OF RELEASE 2.1
+# The own checks run in the patched copy, on its RTL and bench, against the ECO database, sign-off's parasitics of it
+# and its views. The spare-cell check takes the ECO's list of the spares that it wired.
+ECO2_SIGNOFF = build/signoff/cdpc_eco2
+ECO2_CHECKS = CHECK_ODB=$(abspath $(ECO2_DIR)/final.odb) CHECKS_DIR=$(abspath build/checks-eco2) \
+  CHECK_PARASITICS=$(abspath $(ECO2_SIGNOFF)/parasitics) VIEWS_DIR=$(abspath $(ECO2_VIEWS)) \
+  SPARES_USED=$(abspath $(ECO2_DIR)/final_spares.txt)
+
+eco2-signoff: $(ECO2_DIR)/final.gds $(ECO2_SYNTH) eco2-source eco2-views
+	@status=0; \
+	  signoff run signoff/cdpc_eco2.toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF) || status=1; \
+	  $(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	  exit $$status
+
+eco2-own-checks: eco2-source $(ECO2_DIR)/final_spares.txt
+	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f tests/own_checks.mk own-checks $(ECO2_CHECKS)

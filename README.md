@@ -55,12 +55,14 @@ Open and listed in [doc/verification.rst](doc/verification.rst): mutant survivor
 
 ## Use
 
-    make ci          # the test command: model, vectors, bench, coverage, mutants, clock-gating, register-port and mutant 106 tests, flow through placement, early sign-off, floorplan check
-    make place       # synthesis, floorplan with spare cells, power grid, scan, placement into build/flow/
-    make gds         # the rest of the flow to build/flow/final.gds
-    make views       # hand-off views into build/views/
-    make signoff     # from a clean checkout: flow to GDS and views, the sign-off run and the own checks
-    make own-checks  # the project's own checks on build/flow/final.odb and the views in build/views
+    make ci            # the test command: model, vectors, bench, coverage, mutants, clock-gating, register-port and mutant 106 tests, release 2.1's model, vectors and bench, flow through placement, early sign-off, floorplan check
+    make place         # synthesis, floorplan with spare cells, power grid, scan, placement into build/flow/
+    make gds           # the rest of the flow to build/flow/final.gds
+    make eco2          # release 2.1: patched copy of the sources, its synthesis and the ECO stage into build/eco2/final.gds
+    make views         # hand-off views into build/views/ and build/views-eco2/
+    make signoff       # from a clean checkout: both levels, cdpc then cdpc_eco2, each with its sign-off run and own checks
+    make own-checks    # the project's own checks on build/flow/final.odb and the views in build/views
+    make eco2-signoff  # release 2.1 alone: sign-off of signoff/cdpc_eco2.toml and the own checks in the copy
     make pictures    # the run records' layout pictures into runs/
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, SymbiYosys with z3, KLayout, ImageMagick's `convert` (pictures only) and Python 3. `.ci/run` installs the Debian packages that the scripts use.
