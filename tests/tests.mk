@@ -1,7 +1,7 @@
 # TESTS
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
-CI_STEPS = model vectors function gating flow early floorplan
+CI_STEPS = model vectors function gating eco2 flow early floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -26,6 +26,16 @@ ci-vectors:
 # FUNCTION
 ci-function:
 	signoff run signoff/cdpc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# RELEASE 2.1
+# The patched copy's model, vectors and bench, as for the main line.
+ci-eco2: eco2-source
+	cd $(ECO2_SRC) && $(PYTHON) model/test_model.py
+	@rm -rf build/vectors-eco2 && mkdir -p build/vectors-eco2
+	cd $(ECO2_SRC) && $(PYTHON) model/make_vectors.py --directory $(abspath build/vectors-eco2)
+	@for file in build/vectors-eco2/*.hex; do cmp $$file $(ECO2_SRC)/tests/cases/$$(basename $$file); done
+	@echo "vector files of the patched copy match its model"
+	signoff run signoff/cdpc_eco2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function-eco2
 
 # OWN TESTS OF THE RTL
 ci-gating: check-clock-gating check-clock-gating-cases check-stale-words check-stale-words-cases \
