@@ -16,8 +16,8 @@ gds = "$eco/final.gds"
 start = "build/flow/final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["u_bank.clip_stage[0]$_DFF_P_", "u_bank.clip_stage[1]$_DFF_P_", "u_bank.clip_stage[2]$_DFF_P_", "u_bank.clip_stage[3]$_DFF_P_", "u_config.clip$_SDFFE_PP0P_", "u_csr_port.select[22]$_DFFE_PP_"]
-reason = "the four clamp stage flops, the CLIP flop and the select flop of address 0x02 are spare flops newly joined to the clock tree at its leaves"
+except = ["spare_*_flop"]
+reason = "the ECO keeps each spare's name and joins six spare flops to the clock tree at its leaves, as the four clamp stage flops, the CLIP flop and the select flop of address 0x02; build/eco2/final_spares.txt names them"
 
 # ECO SIZE
 # Every cell keeps its master and place.
