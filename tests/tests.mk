@@ -1,9 +1,10 @@
 # TESTS
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
-CI_STEPS = model vectors function gating eco2 flow early floorplan
+# The release 2.1 step runs beside the flow, whose synthesis holds a single thread for minutes.
+CI_STEPS = model vectors function gating flow+eco2 early floorplan
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci $(addprefix ci-,$(subst +, ,$(CI_STEPS)))
 
 ci:
 	@tests/ci.sh $(CI_STEPS)
@@ -28,14 +29,17 @@ ci-function:
 	signoff run signoff/cdpc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # RELEASE 2.1
-# The patched copy's model, vectors and bench, as for the main line.
+# The patched copy's model, vectors and bench, as for the main line. The sign-off run takes fewer jobs, so that with the
+# flow's eight threads beside it the two stay within the machine.
+ECO2_CI_JOBS ?= 6
 ci-eco2: eco2-source
 	cd $(ECO2_SRC) && $(PYTHON) model/test_model.py
 	@rm -rf build/vectors-eco2 && mkdir -p build/vectors-eco2
 	cd $(ECO2_SRC) && $(PYTHON) model/make_vectors.py --directory $(abspath build/vectors-eco2)
 	@for file in build/vectors-eco2/*.hex; do cmp $$file $(ECO2_SRC)/tests/cases/$$(basename $$file); done
 	@echo "vector files of the patched copy match its model"
-	signoff run signoff/cdpc_eco2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function-eco2
+	signoff run signoff/cdpc_eco2.toml --only lock,design,bench,coverage,mutants -j $(ECO2_CI_JOBS) \
+	  --out build/signoff/function-eco2
 
 # OWN TESTS OF THE RTL
 ci-gating: check-clock-gating check-clock-gating-cases check-stale-words check-stale-words-cases \
