@@ -14,16 +14,18 @@ ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
 .PHONY: eco2-source eco2-synth eco2 eco2-views eco2-signoff eco2-own-checks
 
 # PATCHED COPY
-# The bench's planted faults are written against the copy's root. Sign-off plants a fault from the project's root,
-# where the copy lies under the build folder, so each is also written with its paths moved there.
+# Sign-off reads design.json's paths from the project's root, so the copy's design.json names the copy's sources under
+# the build folder. The bench's planted faults are written against the copy's root, and are written again with their
+# paths moved there too.
 ECO2_FAULTS = $(ECO2_DIR)/faults
 
-$(eval $(call stamp,source,$(ECO2_SOURCES) $(ECO2_PATCH),,$(ECO2_DIR)))
+$(eval $(call stamp,source,$(ECO2_SOURCES) $(ECO2_PATCH) eco/rebase_design.py,,$(ECO2_DIR)))
 $(ECO2_SRC)/design.json: $(ECO2_DIR)/stamps/source
 	rm -rf $(ECO2_SRC) $(ECO2_FAULTS)
 	mkdir -p $(ECO2_SRC) $(ECO2_FAULTS)
 	cp --parents $(ECO2_SOURCES) $(ECO2_SRC)/
 	patch -p1 --no-backup-if-mismatch --forward --batch -d $(ECO2_SRC) < $(ECO2_PATCH)
+	$(PYTHON) eco/rebase_design.py $@ $(ECO2_SRC)
 	@for fault in $(ECO2_SRC)/tests/cases/cdpc_eco2_*.patch; do \
 	  [ -e $$fault ] || continue; \
 	  sed -E 's#^(--- a/|\+\+\+ b/)#\1$(ECO2_SRC)/#; s#^diff --git a/(.*) b/(.*)#diff --git a/$(ECO2_SRC)/\1 b/$(ECO2_SRC)/\2#' \
@@ -65,11 +67,12 @@ views: eco2-views
 
 # SIGN-OFF OF RELEASE 2.1
 # The own checks run in the patched copy, on its RTL and bench, against the ECO database, sign-off's parasitics of it
-# and its views. The spare-cell check takes the ECO's list of the spares that it wired.
+# and its views. The spare-cell and scan checks take the ECO's list of the spares that it wired, and the ID register
+# reads version 0x02.
 ECO2_SIGNOFF = build/signoff/cdpc_eco2
 ECO2_CHECKS = CHECK_ODB=$(abspath $(ECO2_DIR)/final.odb) CHECKS_DIR=$(abspath build/checks-eco2) \
   CHECK_PARASITICS=$(abspath $(ECO2_SIGNOFF)/parasitics) VIEWS_DIR=$(abspath $(ECO2_VIEWS)) \
-  SPARES_USED=$(abspath $(ECO2_DIR)/final_spares.txt)
+  SPARES_USED=$(abspath $(ECO2_DIR)/final_spares.txt) ID_VERSION=02
 
 eco2-signoff: $(ECO2_DIR)/final.gds $(ECO2_SYNTH) eco2-source eco2-views
 	@status=0; \

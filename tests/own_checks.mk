@@ -8,6 +8,8 @@ CHECK_PARASITICS ?= build/signoff/cdpc/parasitics
 VIEWS_DIR ?= build/views
 # After an ECO, the list of the spares that it wired
 SPARES_USED ?=
+# Version field of the ID register, in hex
+ID_VERSION ?= 01
 
 .PHONY: own-checks own-checks-cases
 .PHONY: check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-clock-gating
@@ -22,7 +24,8 @@ check-scan-shift:
 
 check-four-state:
 	@mkdir -p $(CHECKS_DIR)/logs
-	set -o pipefail; tests/four_state/check.sh $(CHECKS_DIR)/four_state | tee $(CHECKS_DIR)/logs/four_state.log
+	set -o pipefail; ID_VERSION=$(ID_VERSION) tests/four_state/check.sh $(CHECKS_DIR)/four_state \
+	  | tee $(CHECKS_DIR)/logs/four_state.log
 
 check-clock-tree:
 	@mkdir -p $(CHECKS_DIR)/logs

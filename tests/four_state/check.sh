@@ -2,6 +2,7 @@
 set -eo pipefail
 work=$1
 patch=${2:-}
+version=${ID_VERSION:-01}
 trap 'echo "FAIL run: line $LINENO exited $?"; echo "RESULT four_state FAIL"' ERR
 rm -rf $work/rtl
 mkdir -p $work/rtl
@@ -14,7 +15,7 @@ python3 tests/scan_shift/kit_cells.py $work/cells.v --flop-delay 0.01
 # SIMULATION
 passed=0
 for taps in 2 3 4; do
-  iverilog -g2005 -DTAPS=$taps -o $work/reset_$taps.vvp -s reset_tb tests/four_state/reset_tb.v $work/rtl/*.v tb/fakeregfile_128x64.v \
+  iverilog -g2005 -DTAPS=$taps -DID_VERSION=8\'h$version -o $work/reset_$taps.vvp -s reset_tb tests/four_state/reset_tb.v $work/rtl/*.v tb/fakeregfile_128x64.v \
     $work/cells.v > $work/compile_$taps.log 2>&1 || { tail -20 $work/compile_$taps.log; false; }
   timeout 600 vvp -n $work/reset_$taps.vvp > $work/reset_$taps.log 2>&1 || { tail -20 $work/reset_$taps.log; false; }
   grep -E "^(PASS|FAIL|four-state)" $work/reset_$taps.log || true

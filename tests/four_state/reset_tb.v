@@ -6,6 +6,7 @@ module reset_tb;
   localparam REGISTER_RESET_CYCLES = 8;
   localparam CYCLES = 300;                 // clk cycles in each phase after reset
   localparam WATCHDOG = 200;               // reg_clk cycles for one register access
+  localparam [7:0] ID_VERSION = `ID_VERSION; // the release's version field of the ID register
 
   // DEVICE UNDER TEST
   reg         clk = 0;
@@ -186,7 +187,7 @@ module reset_tb;
     end
     repeat (CYCLES) @(posedge clk);
     access(0, 6'h00, 32'd0, read_data);
-    if (read_data !== 32'h4344_0100 + `TAPS) begin
+    if (read_data !== {16'h4344, ID_VERSION, 8'd`TAPS}) begin
       $display("FAIL id: read %h", read_data);
       failures = failures + 1;
     end
