@@ -51,4 +51,8 @@ fails = "bench"
 patch = "$eco/faults/cdpc_eco2_old_id.patch"
 fails = "bench"
 
+[[fault]]
+patch = "$eco/faults/cdpc_eco2_stage_branch.patch"
+fails = "bench"
+
 # The register-port bench expects release 2.0.1's ID value, so it is no extra bench of this level.
