@@ -14,18 +14,20 @@ ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
 .PHONY: eco2-source eco2-synth eco2 eco2-views eco2-signoff eco2-own-checks
 
 # PATCHED COPY
-# Sign-off reads design.json's paths from the project's root, so the copy's design.json names the copy's sources under
-# the build folder. The bench's planted faults are written against the copy's root, and are written again with their
-# paths moved there too.
+# Sign-off reads design.json's paths from the project's root and runs the bench there, so the copy's design.json and
+# the bench's vector files are named under the build folder. The bench's planted faults are written against the copy's
+# root, and are written again with their paths moved there too.
 ECO2_FAULTS = $(ECO2_DIR)/faults
 
-$(eval $(call stamp,source,$(ECO2_SOURCES) $(ECO2_PATCH) eco/rebase_design.py,,$(ECO2_DIR)))
+$(eval $(call stamp,source,$(ECO2_SOURCES) $(ECO2_PATCH) eco/eco2.mk eco/rebase_design.py,,$(ECO2_DIR)))
 $(ECO2_SRC)/design.json: $(ECO2_DIR)/stamps/source
 	rm -rf $(ECO2_SRC) $(ECO2_FAULTS)
 	mkdir -p $(ECO2_SRC) $(ECO2_FAULTS)
 	cp --parents $(ECO2_SOURCES) $(ECO2_SRC)/
 	patch -p1 --no-backup-if-mismatch --forward --batch -d $(ECO2_SRC) < $(ECO2_PATCH)
 	$(PYTHON) eco/rebase_design.py $@ $(ECO2_SRC)
+	grep -q '"tests/cases/' $(ECO2_SRC)/tb/cdpc_tb.sv
+	sed -i 's#"tests/cases/#"$(ECO2_SRC)/tests/cases/#g' $(ECO2_SRC)/tb/cdpc_tb.sv
 	@for fault in $(ECO2_SRC)/tests/cases/cdpc_eco2_*.patch; do \
 	  [ -e $$fault ] || continue; \
 	  sed -E 's#^(--- a/|\+\+\+ b/)#\1$(ECO2_SRC)/#; s#^diff --git a/(.*) b/(.*)#diff --git a/$(ECO2_SRC)/\1 b/$(ECO2_SRC)/\2#' \
