@@ -1,8 +1,8 @@
 # RELEASE 2.1: CLAMP STATUS REGISTER
 # The patch applies to a copy of the release 2.0.1 sources. The copy's synthesis gives sign-off its reference netlist,
 # and the ECO stage wires spare cells into the routed release 2.0.1 database in metal only.
-# eco/eco2.patch is generated, by 'git diff main -- rtl model tb tests/cases design.json doc/plan.rst' in a checkout of
-# the release 2.1 source branch.
+# eco/eco2.patch is generated, by 'git diff main -- rtl model tb design.json tests/cases/cdpc_eco2_*.patch' in a checkout
+# of the release 2.1 source branch. The copy's vector files are written by the copy's model when the copy is made.
 ECO2_DIR = build/eco2
 ECO2_SRC = $(ECO2_DIR)/src
 ECO2_PATCH = eco/eco2.patch
@@ -25,6 +25,7 @@ $(ECO2_SRC)/design.json: $(ECO2_DIR)/stamps/source
 	mkdir -p $(ECO2_SRC) $(ECO2_FAULTS)
 	cp --parents $(ECO2_SOURCES) $(ECO2_SRC)/
 	patch -p1 --no-backup-if-mismatch --forward --batch -d $(ECO2_SRC) < $(ECO2_PATCH)
+	cd $(ECO2_SRC) && $(PYTHON) model/make_vectors.py --directory tests/cases
 	$(PYTHON) eco/rebase_design.py $@ $(ECO2_SRC)
 	grep -q '"tests/cases/' $(ECO2_SRC)/tb/cdpc_tb.sv
 	sed -i 's#"tests/cases/#"$(ECO2_SRC)/tests/cases/#g' $(ECO2_SRC)/tb/cdpc_tb.sv
@@ -49,14 +50,18 @@ $(ECO2_SYNTH): $(ECO2_DIR)/stamps/synth
 eco2-synth: $(ECO2_SYNTH)
 
 # ECO STAGE
-# The stage reads the routed release 2.0.1 database and the copy's synthesis, whose registers it matches by name.
+# The plan reads the routed release 2.0.1 netlist and DEF, and the stage applies it to the routed database.
 ECO2_INPUT = $(FLOW_DIR)/final.odb
-ECO2_SCRIPT ?= eco/eco2.tcl
-ECO2_TCL = $(sort $(FLOW_TCL) $(BACKEND) $(wildcard $(shell grep -ho 'flow/[A-Za-z0-9_]*\.tcl' $(ECO2_SCRIPT) 2>/dev/null)))
-$(eval $(call stamp,final,$(ECO2_INPUT) $(ECO2_SYNTH) $(ECO2_SCRIPT) $(ECO2_TCL),,$(ECO2_DIR)))
+ECO2_PLAN = $(ECO2_DIR)/plan.tcl
+$(eval $(call stamp,plan,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def eco/eco2_plan.py,$(FLOW_HOME),$(ECO2_DIR)))
+$(ECO2_PLAN): $(ECO2_DIR)/stamps/plan
+	$(PYTHON) eco/eco2_plan.py --netlist $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def \
+	  --liberty $(PLATFORM_DIR)/lib/NLDM --output $@
+
+$(eval $(call stamp,final,$(ECO2_INPUT) $(ECO2_PLAN) eco/eco2.tcl $(FLOW_TCL) $(BACKEND),,$(ECO2_DIR)))
 $(ECO2_DIR)/final.odb: $(ECO2_DIR)/stamps/final
 	@mkdir -p $(ECO2_DIR)/logs
-	INPUT=$(ECO2_INPUT) OUTPUT=$@ REFERENCE=$(ECO2_SYNTH) $(OPENROAD) $(ECO2_SCRIPT) 2>&1 | tee $(ECO2_DIR)/logs/final.log
+	INPUT=$(ECO2_INPUT) OUTPUT=$@ PLAN=$(ECO2_PLAN) $(OPENROAD) eco/eco2.tcl 2>&1 | tee $(ECO2_DIR)/logs/final.log
 $(ECO2_DIR)/final_spares.txt: $(ECO2_DIR)/final.odb ;
 $(eval $(call gds,$(ECO2_DIR)))
 eco2: $(ECO2_DIR)/final.gds

@@ -58,7 +58,7 @@ foreach {cell pins comment} $eco_edits {
 puts "ECO: [llength [dict keys $eco_spares]] spare cells used, [dict size $touched] nets touched"
 
 # A spare output must drive something, and a used spare keeps no input on its tie.
-foreach {cell role} $eco_spares {
+foreach cell [dict keys $eco_spares] {
   set inst [[block] findInst $cell]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [string match "spare_*_low" [[$iterm getNet] getName]]} {
@@ -150,8 +150,9 @@ write_stage $::env(OUTPUT)
 write_def $reports.def
 write_verilog -remove_cells [concat $fill_masters $tap_master] $reports.v
 set channel [open ${reports}_spares.txt w]
-foreach {cell role} $eco_spares {
-  puts $channel "$cell [[[[block] findInst $cell] getMaster] getName] $role"
+dict for {cell use} $eco_spares {
+  lassign $use role function
+  puts $channel "$cell $role $function ([[[[block] findInst $cell] getMaster] getName])"
 }
 close $channel
 
@@ -175,10 +176,11 @@ foreach corner $repair_corners {
 }
 
 # Each new clock sink's leaf and the slew at its clock pin, the worst over the corners.
-foreach {cell role} $eco_spares {
-  if {![string match "flop:*" $role]} continue
+dict for {cell use} $eco_spares {
+  lassign $use role function
+  if {$role ne "flop"} continue
   set clock_pin [get_pins $cell/CLK]
-  puts [format "ECO: %s (%s) on %s, clock pin slew %.1f ps" $cell [lindex $role 1] \
+  puts [format "ECO: %s (%s) on %s, clock pin slew %.1f ps" $cell $function \
     [get_full_name [get_nets -of_objects $clock_pin]] [get_property $clock_pin slew_max]]
 }
 save_image -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports.png

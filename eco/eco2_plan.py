@@ -425,7 +425,7 @@ def main():
             plan.write(f"# {note}\n")
         plan.write("set eco_spares {\n")
         for name, (role, function) in sorted(spares.used.items()):
-            plan.write(f"  {{{name}}} {{{role}: {function}}}\n")
+            plan.write(f"  {{{name}}} {{{role} {{{function}}}}}\n")
         plan.write("}\nset eco_edits {\n")
         for comment, cell, pins in edits:
             pairs = " ".join(f"{pin} {{{escaped(net)}}}" for pin, net in pins)

@@ -77,11 +77,6 @@ reason = "four-phase handshake of the register port, each bit through a two-flop
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr_port.write", "u_csr_port.select", "u_csr_port.write_data"]
-reason = "request fields captured in reg_clk flops and held until the core's acknowledge has fallen; the core reads them only on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
 from = ["u_csr_core.read_data"]
 reason = "held by the core from its acknowledge until the request falls; the port loads it on the synchronized acknowledge"
 

@@ -9,6 +9,12 @@ synth = "$flow/results/asap7/cdpc/base/1_2_yosys.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
+# CAPTURED REQUEST FIELDS
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.write", "u_csr_port.select", "u_csr_port.write_data"]
+reason = "request fields captured in reg_clk flops and held until the core's acknowledge has fallen; the core reads them only on the synchronized request"
+
 # OWN TESTS AGAINST PLANTED FAULTS
 [[fault]]
 patch = "tests/cases/clock_gating_test_enable.patch"

@@ -10,14 +10,21 @@ odb = "$eco/final.odb"
 gds = "$eco/final.gds"
 
 # FROZEN LAYOUT
-# Release 2.1 wires spare cells into the routed release 2.0.1 database in metal only. M8, M9 and the cuts below each
-# (V7 from M7, V8 from M8) carry only the power grid.
+# Release 2.1 wires spare cells into the routed release 2.0.1 database in metal only. The edit's wires lie on M1 to M6,
+# so M7, M8, M9 and the cuts from M6 up are held.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-except = ["spare_*_flop"]
-reason = "the ECO keeps each spare's name and joins six spare flops to the clock tree at its leaves, as the four clamp stage flops, the CLIP flop and the select flop of address 0x02; build/eco2/final_spares.txt names them"
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+except = ["spare_38_flop", "spare_44_flop", "spare_42_flop", "spare_56_flop", "spare_50_flop", "spare_13_flop"]
+reason = "six spare flops join the clock tree at its leaves under their spare names: the stage flops u_bank.clip_stage[0] to [3] on the bank's gated clock, u_config.clip on the free clk of the configuration registers and u_csr_port.select[22] on reg_clk"
+
+# CAPTURED REQUEST FIELDS
+# The select flop of address 0x02 is the spare flop spare_13_flop in the layout.
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.write", "u_csr_port.select", "u_csr_port.write_data", "spare_13_flop"]
+reason = "request fields captured in reg_clk flops and held until the core's acknowledge has fallen; the core reads them only on the synchronized request"
 
 # ECO SIZE
 # Every cell keeps its master and place.
