@@ -48,15 +48,28 @@ $(ECO2_SYNTH): $(ECO2_DIR)/stamps/synth
 	$(ECO2_ORFS) synth
 eco2-synth: $(ECO2_SYNTH)
 
+# ECO PLAN
+# The planner reads release 2.0.1's routed netlist and DEF, which the final stage writes beside its database.
+ECO2_PLAN = $(ECO2_DIR)/plan.tcl
+$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
+
+$(eval $(call stamp,plan,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def eco/eco2_plan.py,$(PLATFORM_DIR)/lib/NLDM,$(ECO2_DIR)))
+$(ECO2_PLAN): $(ECO2_DIR)/stamps/plan
+	@mkdir -p $(ECO2_DIR)/logs
+	$(PYTHON) eco/eco2_plan.py --netlist $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def --liberty $(PLATFORM_DIR)/lib/NLDM \
+	  --output $@ 2>&1 | tee $(ECO2_DIR)/logs/plan.log
+
 # ECO STAGE
-# The stage reads the routed release 2.0.1 database and the copy's synthesis, whose registers it matches by name.
+# The stage reads the routed release 2.0.1 database and the plan. The copy's synthesis is the reference that sign-off
+# proves the result against.
 ECO2_INPUT = $(FLOW_DIR)/final.odb
 ECO2_SCRIPT ?= eco/eco2.tcl
 ECO2_TCL = $(sort $(FLOW_TCL) $(BACKEND) $(wildcard $(shell grep -ho 'flow/[A-Za-z0-9_]*\.tcl' $(ECO2_SCRIPT) 2>/dev/null)))
-$(eval $(call stamp,final,$(ECO2_INPUT) $(ECO2_SYNTH) $(ECO2_SCRIPT) $(ECO2_TCL),,$(ECO2_DIR)))
+$(eval $(call stamp,final,$(ECO2_INPUT) $(ECO2_PLAN) $(ECO2_SYNTH) $(ECO2_SCRIPT) $(ECO2_TCL),,$(ECO2_DIR)))
 $(ECO2_DIR)/final.odb: $(ECO2_DIR)/stamps/final
 	@mkdir -p $(ECO2_DIR)/logs
-	INPUT=$(ECO2_INPUT) OUTPUT=$@ REFERENCE=$(ECO2_SYNTH) $(OPENROAD) $(ECO2_SCRIPT) 2>&1 | tee $(ECO2_DIR)/logs/final.log
+	PLAN=$(ECO2_PLAN) INPUT=$(ECO2_INPUT) OUTPUT=$@ REFERENCE=$(ECO2_SYNTH) $(OPENROAD) $(ECO2_SCRIPT) 2>&1 \
+	  | tee $(ECO2_DIR)/logs/final.log
 $(ECO2_DIR)/final_spares.txt: $(ECO2_DIR)/final.odb ;
 $(eval $(call gds,$(ECO2_DIR)))
 eco2: $(ECO2_DIR)/final.gds

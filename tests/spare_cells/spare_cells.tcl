@@ -14,7 +14,7 @@ proc spare_area {master} {
 
 # SPARES IN USE
 # A wired spare keeps its master and place, has every input on a net, at least one of them off the tie cells (a flop's
-# clock always), and drives a load.
+# clock always), and drives a load. The list gives its role, or its master, after the instance.
 proc spare_tied {net} {
   foreach other [$net getITerms] {
     if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
@@ -24,10 +24,10 @@ proc spare_tied {net} {
   return 0
 }
 
-proc spare_in_use {inst role entry} {
+proc spare_in_use {inst role master entry} {
   lassign $entry listed function
   set name [$inst getName]
-  if {$listed ne $role && ![string match "*_$role" $listed]} {
+  if {$listed ni [list $role $master] && ![string match "*_$role" $listed]} {
     fail used "$name is a $role, listed as $listed"
   }
   set free 0
@@ -74,7 +74,8 @@ dict for {name entry} $listed_names {
 
 # GROUPS
 # A group is the tie cell and one cell of each role, named under the prefix with the group's number.
-# An ECO may rename a spare that it wires: the list then gives its role, as spare_N_role or as the role alone.
+# An ECO may rename a spare that it wires: the list then gives its role, as spare_N_role, the role alone or its master.
+set spare_roles [dict create tie $spare_tie {*}$spare_group]
 set groups {}
 set renamed {}
 set spare_cell_area 0.0
@@ -91,7 +92,14 @@ foreach inst [$spare_block getInsts] {
     if {[regexp "^${spare_prefix}(\\d+)_(\\w+)\$" $listed -> group role]} {
       dict set groups $group $role $inst
     } else {
-      dict lappend renamed $listed $inst
+      set kind $listed
+      dict for {candidate candidate_master} $spare_roles {
+        if {$candidate_master eq $listed} {
+          set kind $candidate
+          break
+        }
+      }
+      dict lappend renamed $kind $inst
     }
   } else {
     continue
@@ -110,7 +118,7 @@ foreach {grid shape} $spare_grids {
 if {[dict size $groups] != $planned} {
   fail spares "[dict size $groups] spare groups, $planned planned"
 }
-set roles [dict create tie $spare_tie {*}$spare_group]
+set roles $spare_roles
 set centres {}
 set used 0
 dict for {group members} $groups {
@@ -136,7 +144,7 @@ dict for {group members} $groups {
 
     if {[dict exists $spare_used $name]} {
       incr used
-      spare_in_use $inst $role [dict get $spare_used $name]
+      spare_in_use $inst $role $master [dict get $spare_used $name]
       continue
     }
 
