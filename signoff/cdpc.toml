@@ -90,3 +90,37 @@ fails = "bench"
 top = "register_port_tb"
 files = ["tests/register_port/register_port_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.request", "u_csr_core.ack"]
+reason = "four-phase handshake of the register port, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.write", "u_csr_port.select", "u_csr_port.write_data"]
+reason = "request fields captured in reg_clk flops and held until the core's acknowledge has fallen; the core reads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_core.read_data"]
+reason = "held by the core from its acknowledge until the request falls; the port loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, synchronized for assertion and release into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register reset pin, synchronized for assertion and release into reg_clk and into clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test_mode the synchronizers are bypassed and the tester drives both reset pins as synchronous inputs of the test clocks, changing them away from the clock edges; the SDC bounds their paths to one clk period"

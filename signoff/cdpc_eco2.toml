@@ -16,8 +16,8 @@ gds = "$eco/final.gds"
 start = "build/flow/final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["spare_*_flop"]
-reason = "the ECO keeps each spare's name and joins six spare flops to the clock tree at its leaves, as the four clamp stage flops, the CLIP flop and the select flop of address 0x02; build/eco2/final_spares.txt names them"
+except = ["spare_38_flop", "spare_44_flop", "spare_42_flop", "spare_56_flop", "spare_50_flop", "spare_13_flop"]
+reason = "the ECO keeps each spare's name and joins six spare flops to the clock tree at its leaves: the clamp stage flops of branch pairs 0 to 3, the CLIP flop and the select flop of address 0x02, in that order, as eco/eco2_plan.py places them"
 
 # ECO SIZE
 # Every cell keeps its master and place.
@@ -36,6 +36,41 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# CROSSINGS
+# As for release 2.0.1, with the new select flop among the captured fields.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.request", "u_csr_core.ack"]
+reason = "four-phase handshake of the register port, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.write", "u_csr_port.select", "spare_13_flop", "u_csr_port.write_data"]
+reason = "request fields captured in reg_clk flops and held until the core's acknowledge has fallen; the core reads them only on the synchronized request. spare_13_flop is the select flop of address 0x02"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_core.read_data"]
+reason = "held by the core from its acknowledge until the request falls; the port loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, synchronized for assertion and release into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register reset pin, synchronized for assertion and release into reg_clk and into clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test_mode the synchronizers are bypassed and the tester drives both reset pins as synchronous inputs of the test clocks, changing them away from the clock edges; the SDC bounds their paths to one clk period"
 
 # BENCH AGAINST PLANTED FAULTS
 # Each is the bench's fault patch of the copy, with its paths moved under the build folder.
