@@ -131,8 +131,8 @@ $(eval $(call views_of,$(FLOW_DIR),$(VIEWS_DIR)))
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
 # SIGN-OFF
-# Both the sign-off run and the project's own checks run, and either failing fails the target. Release 2.0.1 is signed
-# off first, then the release 2.1 ECO on its database, and the target fails if either level fails.
+# Both the sign-off run and the project's own checks run, and either failing fails the target. Release 2.0.1 and the
+# release 2.1 ECO on its database are signed off, and the target fails if either level fails.
 .PHONY: signoff-cdpc
 signoff-cdpc: $(FLOW_DIR)/final.gds $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@status=0; \
@@ -140,10 +140,15 @@ signoff-cdpc: $(FLOW_DIR)/final.gds $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  exit $$status
 
-signoff:
+# Once release 2.0.1's layout is built, the two levels share nothing and run side by side; the base level's output goes
+# to its log and is printed after.
+signoff: $(FLOW_DIR)/final.gds
+	@mkdir -p build/logs
 	@status=0; \
-	  $(MAKE) --no-print-directory signoff-cdpc || status=1; \
+	  $(MAKE) --no-print-directory signoff-cdpc > build/logs/signoff-cdpc.log 2>&1 & base=$$!; \
 	  $(MAKE) --no-print-directory eco2-signoff || status=1; \
+	  wait $$base || status=1; \
+	  cat build/logs/signoff-cdpc.log; \
 	  exit $$status
 
 # FLOORPLAN CHECK

@@ -8,14 +8,51 @@ nothing inside. The ports and registers are tabled in the Nocera-CDPC
 interface notes, and the behaviour behind them is in the Nocera-CDPC
 specification.
 
-These notes describe release 2.0.1, the 1.2 GHz grade. Every figure names the
-run that made it. Release 2.0.1 has release 2.0's layout, the database of run
+These notes describe release 2.0.1, the 1.2 GHz grade, and release 2.1,
+which adds the clamp status register to it in metal only (next section).
+Every figure names the run that made it. Release 2.0.1 has release 2.0's layout, the database of run
 F4. Run F5 signs it off in the working checkout with SIGNOFF PASS, in
 ``func`` and ``shift`` mode, and the project's own checks pass on it. Run R4
 rebuilds it from a clean clone of commit 0883cf1 (tag v2.0.1) with ``make
 signoff`` and gives the same verdict and figures.
 Releases 1.0 and 1.1 ran at 1.0 GHz and are rebuilt from their own commits
 (381ea4c and 4b3c6e1) with ``make signoff``.
+
+Changes for integration in release 2.1
+--------------------------------------
+
+Release 2.1 is release 2.0.1 with the clamp status register CLIP and ID
+version 0x02, made in metal only on release 2.0.1's database (run E2). Every
+cell keeps its master and place, fill included, so a chip built with release
+2.0 or 2.0.1 takes release 2.1 as a change of the masks from M1 to M6 and V1
+to V5. M7 to M9 and the cuts from V6 up are unchanged.
+
+- CLIP at address 0x02 (read, write 1 to clear) has bit 0 set when a DAC
+  code has been limited since software last cleared it. A limited code on
+  ``dac_*`` in cycle c is in CLIP from cycle c + 1. The core reset clears
+  it, the register reset leaves it. The interface notes give every case in
+  which a clear, a set, a read and the resets meet. Software that sets the
+  digital back-off ahead of the block reads CLIP, clears it with a write of
+  1, and reads it again after the traffic of interest.
+- The ID register reads 0x4344_0204, version 0x02, so software can tell
+  release 2.1 from 2.0 and 2.0.1 (0x4344_0104).
+- The ports, pins, abstract, latency, throughput and every DAC code are
+  unchanged. The timing models differ from release 2.0.1's only by the
+  parasitics of the rerouted nets (``make views`` writes them into
+  ``build/views-eco2``).
+- The flops of the edit keep their spare names in the netlist, and the
+  integration's scan patterns must take the new chain order from the
+  release 2.1 netlist: six flops joined the chains, which now hold 5,606
+  flops.
+
+Spare cells left. The edit used 47 of the 682 spare cells: 14 buffers, 2
+inverters, 11 OA21, 7 NAND2, 4 NOR2, 3 AO21 and 6 scan flops. Every group
+keeps its XOR2, AO22 and tie cell, and 635 cells remain, with a scan flop in
+56 of the 62 groups. The used cells lie in the two east columns of the
+grid (groups 32 to 47), in groups 56, 57 and 59 among the branches, and in
+groups 13, 20, 21 and 50 near the register port.
+``build/eco2/final_spares.txt`` lists the used cells with their functions,
+and the own spare-cell check lists the rest.
 
 Changes for integration in release 2.0.1
 ----------------------------------------

@@ -249,6 +249,43 @@ Sign-off's fault check sees every planted fault fail, fourteen in run F5 and
 fifteen in run R4 with the bad case of the mutant 106 proof. The two bench
 faults fail the same runs there as in the table above.
 
+Testbench release 2.1
+---------------------
+
+Release 2.1 is verified with a copy of testbench release 2.0.1 that the
+patch ``eco/eco2.patch`` changes. The locked bench stays as it is for
+release 2.0.1. The patched bench computes L and CLIP by equation 7 beside
+the other equations, reads ID as 0x4344_02tt, and treats address 0x02 as a
+register and 0x03 to 0x07 as unused. Every CLIP read whose accepting edge is
+known is checked against CLIP(s - 1) at its switch cycle s, and a read that
+waited on the core reset against the cycles after R. Every run reads CLIP
+after power-on and at its main steps. Every vector line carries the model's
+clamp flag, which the bench compares with its own L on each line played
+(4,667 lines, 812 of them limited, in the ``vectors`` run), and it refuses a
+line without the flag.
+
+The ``clip`` run (seed 11) drives traffic that stays in range, then each of
+the sixteen codes alone past each limit, and rounded sums of exactly -128
+and +128 (which set CLIP) and -127 and +127 (which do not). It aligns
+bursts so that reads fall at s = c + 1 and s = c + 2, and clearing writes so
+that the last limited code falls at s - 3 to s. It writes CLIP with bit 0
+low, other registers with bit 0 set, reads all 64 addresses while CLIP is 1,
+and enters idle. It asserts ``rst_n`` with CLIP set and with a limited code
+in the cycle before R, accesses the port in the first cycle after R,
+asserts ``reg_rst_n`` alone in mid-traffic, abandons a clearing write with
+it, and asserts both resets in three orders. The run fails if any of these
+kinds of check was never made. In its seed 11 run it made 152 CLIP reads,
+150 of them at the known switch cycle.
+
+Four planted faults fail the patched bench and are sign-off faults of
+``cdpc_eco2``: a clearing write that wins over a set and a CLIP that follows
+the stages instead of holding (the ``clip`` run, and for the second also
+``live`` and ``vectors``), ID version 0x01 (every run), and a stage flop
+that misses branch 5 (the ``clip`` run). Nineteen hand-made mutants of the
+new logic (each select, stage, clear and decode term) were each caught, the
+last after the run's quiet period was made longer than the programmed
+delays.
+
 Rounding-boundary vectors
 -------------------------
 

@@ -1,8 +1,8 @@
 # RELEASE 2.1: CLAMP STATUS REGISTER
 # The patch applies to a copy of the release 2.0.1 sources. The copy's synthesis gives sign-off its reference netlist,
 # and the ECO stage wires spare cells into the routed release 2.0.1 database in metal only.
-# eco/eco2.patch is generated, by 'git diff main -- rtl model tb design.json tests/cases/cdpc_eco2_*.patch' in a checkout
-# of the release 2.1 source branch. The copy's vector files are written by the copy's model when the copy is made.
+# eco/eco2.patch is generated, by 'git diff main -- rtl model tb design.json tests/cases/cdpc_eco2_*.patch
+# tests/register_port' in a checkout of the release 2.1 source branch. The copy's vector files are written by the copy's model when the copy is made.
 ECO2_DIR = build/eco2
 ECO2_SRC = $(ECO2_DIR)/src
 ECO2_PATCH = eco/eco2.patch
@@ -53,6 +53,7 @@ eco2-synth: $(ECO2_SYNTH)
 # The plan reads the routed release 2.0.1 netlist and DEF, and the stage applies it to the routed database.
 ECO2_INPUT = $(FLOW_DIR)/final.odb
 ECO2_PLAN = $(ECO2_DIR)/plan.tcl
+$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
 $(eval $(call stamp,plan,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def eco/eco2_plan.py,$(FLOW_HOME),$(ECO2_DIR)))
 $(ECO2_PLAN): $(ECO2_DIR)/stamps/plan
 	$(PYTHON) eco/eco2_plan.py --netlist $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def \

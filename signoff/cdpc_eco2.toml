@@ -62,4 +62,9 @@ fails = "bench"
 patch = "$eco/faults/cdpc_eco2_stage_branch.patch"
 fails = "bench"
 
-# The register-port bench expects release 2.0.1's ID value, so it is no extra bench of this level.
+# EXTRA BENCH
+# The copy's register-port testbench, patched for ID version 0x02. reg_clk runs at its own 5.0 ns, asynchronous to clk.
+[[extra_bench]]
+top = "register_port_tb"
+files = ["$eco/src/tests/register_port/register_port_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
