@@ -11,7 +11,7 @@ ECO2_SOURCES = design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.v model/*.py) do
   $(shell find tests -type f -not -path '*/__pycache__/*' | sort) $(wildcard constraints/*.sdc flow/*.tcl)
 ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
 
-.PHONY: eco2-source eco2-synth eco2 eco2-views eco2-signoff eco2-own-checks
+.PHONY: eco2-source eco2-synth eco2 eco2-views eco2-signoff eco2-own-checks eco2-picture
 
 # PATCHED COPY
 # Sign-off reads design.json's paths from the project's root and runs the bench there, so the copy's design.json and
@@ -66,6 +66,13 @@ $(ECO2_DIR)/final.odb: $(ECO2_DIR)/stamps/final
 $(ECO2_DIR)/final_spares.txt: $(ECO2_DIR)/final.odb ;
 $(eval $(call gds,$(ECO2_DIR)))
 eco2: $(ECO2_DIR)/final.gds
+
+# The routed block with the spare cells that the ECO wired boxed in red, for the run record.
+$(ECO2_DIR)/eco2_spares.png: $(ECO2_DIR)/final.gds $(ECO2_DIR)/final_spares.txt flow/spare_picture.py
+	klayout -zz -rd gds=$(ECO2_DIR)/final.gds -rd def_path=$(ECO2_DIR)/final.def -rd image=$@ -rd prefix=spare_ \
+	  -rd used=$(ECO2_DIR)/final_spares.txt -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -r flow/spare_picture.py
+eco2-picture: $(ECO2_DIR)/eco2_spares.png
+	convert $< -colors 16 PNG8:runs/eco2-spares.png
 
 # VIEWS OF RELEASE 2.1
 ECO2_VIEWS = build/views-eco2

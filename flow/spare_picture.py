@@ -10,6 +10,11 @@ layout = cellview.layout()
 top = cellview.cell
 
 # SPARE CELLS
+# With a list of used spares (an ECO's), only those are boxed.
+listed = None
+if "used" in globals() and used:
+    with open(used) as names:
+        listed = {line.split()[0] for line in names if line.strip() and not line.startswith("#")}
 marker = layout.layer(pya.LayerInfo(999, 0, "spares"))
 units = None
 found_cells = 0
@@ -19,7 +24,7 @@ with open(def_path) as source:
         if units is None and line.startswith("UNITS DISTANCE MICRONS"):
             units = int(line.split()[3])
         match = pattern.match(line)
-        if match:
+        if match and (listed is None or match.group(1) in listed):
             x = int(match.group(3)) / units
             y = int(match.group(4)) / units
             top.shapes(marker).insert(pya.DBox(x - 0.5, y - 0.5, x + 1.0, y + 0.8).to_itype(layout.dbu))

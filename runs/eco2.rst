@@ -14,6 +14,11 @@ netlist and parasitics. ``make eco2`` runs both, each on a content stamp.
 The plan
 --------
 
+.. image:: eco2-spares.png
+   :width: 350
+   :alt: routed block with the 47 spare cells that the ECO wired boxed in red, most of them in the east half among the branches and four groups near the register port
+
+
 The edit wires 47 of the 682 spare cells. No cell is added, removed, resized
 or moved, fill and taps included, and the stage stops if one is.
 
