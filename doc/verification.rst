@@ -286,6 +286,14 @@ new logic (each select, stage, clear and decode term) were each caught, the
 last after the run's quiet period was made longer than the programmed
 delays.
 
+In run E2, sign-off's mutants of the patched RTL reach 27 of 30 and 16 of 20
+with ``cdpc_tb`` alone, the survivors being those of release 2.0.1, and its
+coverage 100% of lines and 98.8% of branches. The copy's vector files are
+written by the copy's model when ``make`` builds the copy, and CI checks that
+every line keeps release 2.0.1's samples and codes and adds a clamp flag of 0
+or 1. That check was seen to fail once on a copy with one code changed and
+once on a copy with a flag of 2, by hand.
+
 Rounding-boundary vectors
 -------------------------
 
@@ -778,6 +786,11 @@ Weaknesses
 - The clock-gating test reads EN_k from the configuration register, so it
   checks the gates against the register, not against the switch cycle at the
   port, which the bench covers.
+- Release 2.1's stage flops have no reset. After a scan shift they can hold
+  scan data and set CLIP until the core reset has flushed the bank, which the
+  specification requires after a shift. The bench always applies both
+  resets after a shift, so a stage flop that kept scan data through the
+  reset would not be seen there.
 - The stale-words proof covers words that the SRAM held at a reset. That
   samples captured before a lane starts read as zero, the specification's
   rule s >= n0, is checked only by the bench.

@@ -210,6 +210,50 @@ Liberty view is an estimate.
      - 0
      - 55,080
      - 7,729.5
+   * - X1
+     - trial plan, see eco2.rst
+     - 4
+     - release 2.1 ECO, routed, taps at midpoints
+     - -34.7
+     - -66.9
+     - +10.0 (FF)
+     - 
+     - 0
+     - 55,080
+     - 7,729.5
+   * - X2
+     - trial plan, see eco2.rst
+     - 4
+     - release 2.1 ECO, routed, buffered taps
+     - -1.5
+     - -1.5
+     - +10.0 (FF)
+     - 
+     - 0
+     - 55,080
+     - 7,729.5
+   * - X3
+     - trial plan, see eco2.rst
+     - 4
+     - release 2.1 ECO, routed, OA21 near the taps
+     - -7.7
+     - -7.7
+     - +10.0 (FF)
+     - 
+     - 0
+     - 55,080
+     - 7,729.5
+   * - E2
+     - 481caaf, release 2.1 ECO
+     - 4
+     - ``make eco2`` and whole sign-off of ``cdpc_eco2``, SIGNOFF PASS, recorded
+     - +11.9
+     - 0
+     - +10.0 (FF)
+     - 
+     - 0
+     - 55,080
+     - 7,729.5
 
 Records
 -------
@@ -224,6 +268,9 @@ Records
   early arcs against the routed block, and release 2.0's models beside them.
 - ``release.rst``: runs R1 to R4, ``make signoff`` on a clean clone of
   each release commit, and runs F5 and R4, the sign-off of release 2.0.1.
+- ``eco2.rst``: runs X1 to X3 and E2, the release 2.1 ECO in metal only,
+  the spare cells used, the clock leaves and chains of the new flops, what
+  failed on the way, and the figures before and after.
 - ``eco1.rst``: run E1, the release 1.1 ECO, what failed on the way, and the
   figures before and after. The ECO's scripts are in commit 4b3c6e1.
 - ``speed-grade.rst``: runs T0, T1 and F4, release 2.0 at 0.833 ns, the path
