@@ -216,8 +216,8 @@ release 2.0.1.
 Own checks
 ----------
 
-On the ECO database, with the patched copy's RTL and testbench, in the first
-sign-off of E2:
+On the ECO database, with the patched copy's RTL and testbench of commit
+481caaf (``make eco2-own-checks``), all ten passing:
 
 ::
 
