@@ -131,24 +131,16 @@ $(eval $(call views_of,$(FLOW_DIR),$(VIEWS_DIR)))
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
 # SIGN-OFF
-# Both the sign-off run and the project's own checks run, and either failing fails the target. Release 2.0.1 and the
-# release 2.1 ECO on its database are signed off, and the target fails if either level fails.
-.PHONY: signoff-cdpc
+# Both the sign-off run and the project's own checks run, and either failing fails the target. The run targets have no
+# prerequisites, so that make signoff can build everything first and then run the two levels side by side.
+.PHONY: signoff-cdpc signoff-cdpc-run
 signoff-cdpc: $(FLOW_DIR)/final.gds $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+	@$(MAKE) --no-print-directory signoff-cdpc-run
+
+signoff-cdpc-run:
 	@status=0; \
 	  signoff run signoff/cdpc.toml -j $(SIGNOFF_JOBS) --out build/signoff/cdpc || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  exit $$status
-
-# Once release 2.0.1's layout is built, the two levels share nothing and run side by side; the base level's output goes
-# to its log and is printed after.
-signoff: $(FLOW_DIR)/final.gds
-	@mkdir -p build/logs
-	@status=0; \
-	  $(MAKE) --no-print-directory signoff-cdpc > build/logs/signoff-cdpc.log 2>&1 & base=$$!; \
-	  $(MAKE) --no-print-directory eco2-signoff || status=1; \
-	  wait $$base || status=1; \
-	  cat build/logs/signoff-cdpc.log; \
 	  exit $$status
 
 # FLOORPLAN CHECK
@@ -177,3 +169,16 @@ include tests/tests.mk
 include tests/own_checks.mk
 
 include eco/eco2.mk
+
+# SIGN-OFF OF BOTH LEVELS
+# Release 2.0.1 and the release 2.1 ECO on its database. Both levels' inputs are built first, one make at a time, since
+# the stamps of the flow are shared; the sign-off runs and own checks then run side by side, the base level's output
+# going to its log, printed after. The target fails if either level fails.
+signoff: $(FLOW_DIR)/final.gds $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(ECO2_INPUTS)
+	@mkdir -p build/logs
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-cdpc-run > build/logs/signoff-cdpc.log 2>&1 & base=$$!; \
+	  $(MAKE) --no-print-directory eco2-signoff-run || status=1; \
+	  wait $$base || status=1; \
+	  cat build/logs/signoff-cdpc.log; \
+	  exit $$status

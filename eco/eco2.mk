@@ -11,7 +11,7 @@ ECO2_SOURCES = design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.v model/*.py) do
   $(shell find tests -type f -not -path '*/__pycache__/*' | sort) $(wildcard constraints/*.sdc flow/*.tcl)
 ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
 
-.PHONY: eco2-source eco2-synth eco2 eco2-views eco2-signoff eco2-own-checks eco2-picture
+.PHONY: eco2-source eco2-synth eco2 eco2-views eco2-signoff eco2-signoff-run eco2-own-checks eco2-picture
 
 # PATCHED COPY
 # Sign-off reads design.json's paths from the project's root and runs the bench there, so the copy's design.json and
@@ -89,10 +89,14 @@ ECO2_CHECKS = CHECK_ODB=$(abspath $(ECO2_DIR)/final.odb) CHECKS_DIR=$(abspath bu
   CHECK_PARASITICS=$(abspath $(ECO2_SIGNOFF)/parasitics) VIEWS_DIR=$(abspath $(ECO2_VIEWS)) \
   SPARES_USED=$(abspath $(ECO2_DIR)/final_spares.txt) ID_VERSION=02
 
-eco2-signoff: $(ECO2_DIR)/final.gds $(ECO2_SYNTH) eco2-source eco2-views
+ECO2_INPUTS = $(ECO2_DIR)/final.gds $(ECO2_SYNTH) $(ECO2_SRC)/design.json $(addprefix $(ECO2_VIEWS)/,$(VIEW_FILES))
+eco2-signoff: $(ECO2_INPUTS)
+	@$(MAKE) --no-print-directory eco2-signoff-run
+
+eco2-signoff-run:
 	@status=0; \
 	  signoff run signoff/cdpc_eco2.toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF) || status=1; \
-	  $(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	  $(MAKE) --no-print-directory -C $(ECO2_SRC) -f tests/own_checks.mk own-checks $(ECO2_CHECKS) || status=1; \
 	  exit $$status
 
 eco2-own-checks: eco2-source $(ECO2_DIR)/final_spares.txt
