@@ -64,10 +64,11 @@ Open: the release run of release 2.1, `make signoff` on a clean clone with both 
     make gds           # the rest of the flow to build/flow/final.gds
     make eco2          # release 2.1: patched copy of the sources, its synthesis and the ECO stage into build/eco2/final.gds
     make views         # hand-off views into build/views/ and build/views-eco2/
-    make signoff       # from a clean checkout: both levels, cdpc then cdpc_eco2, each with its sign-off run and own checks
+    make signoff       # from a clean checkout: both levels' layouts and views, then the sign-off runs and own checks of cdpc and cdpc_eco2 side by side
     make own-checks    # the project's own checks on build/flow/final.odb and the views in build/views
     make eco2-signoff  # release 2.1 alone: sign-off of signoff/cdpc_eco2.toml and the own checks in the copy
-    make pictures    # the run records' layout pictures into runs/
+    make pictures      # the run records' layout pictures into runs/
+    make eco2-picture  # the ECO's wired spares into runs/eco2-spares.png
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, SymbiYosys with z3, KLayout, ImageMagick's `convert` (pictures only) and Python 3. `.ci/run` installs the Debian packages that the scripts use.
 
