@@ -281,3 +281,47 @@ both runs. The layout picture is R1's.
 Not covered by this run: a TT timing view (the specification asks for SS and
 FF), and flat timing of two instances at the chip level, which belongs to
 integration.
+
+Release 2.1
+-----------
+
+Run R5 is release 2.1: ``make signoff`` on a clean clone of commit 481caaf,
+beside the locked limits, with an empty build folder and an empty home
+folder, on 8 threads. It rebuilt release 2.0.1's layout from synthesis to
+GDS, the patched copy and its synthesis, the plan and the ECO stage. The plan
+and the ECO's DEF are byte-identical to run E2's, and the ECO stage reports
+the same figures (+11.9 ps setup, +10.0 ps hold, 114 nets touched).
+
+The first attempt did not finish. ``make signoff`` of 481caaf ran the two
+levels' sub-makes side by side while both still walked the flow's shared
+stamps, and the base level stopped at once on a stamp file that the other
+had moved:
+
+::
+
+    rm: cannot remove 'build/flow/stamps/synth.new': No such file or directory
+    make[1]: *** [Makefile:43: build/flow/stamps/synth] Error 1
+
+It was stopped after 90 minutes, while the ECO level's sign-off ran. Commit
+6cfe5df builds both levels' inputs in one make and then runs only the two
+sign-off runs and own checks side by side, and changes nothing else that the
+run reads. ``make signoff`` was then run again in the same clone at 6cfe5df.
+The stamps hash their inputs, so no layout was built again. It wrote the
+base level's views, which the first attempt had not reached, and ran both
+sign-offs and both levels' own checks:
+
+::
+
+    PASS  lock         3 of 3 items passed
+    PASS  faults       15 of 15 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS cdpc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       13 of 13 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       4 of 4 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS cdpc_eco2: 31 passed; not applicable: antenna, rebuilt, levels
