@@ -255,6 +255,18 @@ Liberty view is an estimate.
      - 55,080
      - 7,729.5
 
+   * - R5
+     - 481caaf (v2.1) and 6cfe5df, clean clone
+     - 4
+     - ``make signoff``, both levels SIGNOFF PASS; ``--release`` PASS on both
+     - +11.9 (ECO), +19.1 (base)
+     - 0
+     - +10.0 (FF)
+     - 
+     - 0
+     - 55,080
+     - 7,729.5
+
 Records
 -------
 
@@ -266,8 +278,9 @@ Records
   ``shift`` and the hold margin.
 - ``views.rst``: the hand-off views of release 2.0.1, their timing models with
   early arcs against the routed block, and release 2.0's models beside them.
-- ``release.rst``: runs R1 to R4, ``make signoff`` on a clean clone of
-  each release commit, and runs F5 and R4, the sign-off of release 2.0.1.
+- ``release.rst``: runs R1 to R5, ``make signoff`` on a clean clone of
+  each release commit, runs F5 and R4, the sign-off of release 2.0.1, and
+  run R5, release 2.1.
 - ``eco2.rst``: runs X1 to X3 and E2, the release 2.1 ECO in metal only,
   the spare cells used, the clock leaves and chains of the new flops, what
   failed on the way, and the figures before and after.

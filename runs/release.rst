@@ -325,3 +325,26 @@ sign-offs and both levels' own checks:
     PASS  faults       4 of 4 items passed
     PASS  record       22 of 22 items passed
     SIGNOFF PASS cdpc_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+The second ``make signoff`` took 2,495 s (42 minutes, beside a CI run) and
+exited 0, and the first had taken 90 minutes up to its stop. The project's
+own checks of both levels passed, with the figures of runs F5 (release 2.0.1)
+and E2 (release 2.1):
+
+::
+
+    database build/flow/final.odb
+    RESULT scan_shift PASS chains 9 flops 5600 longest 691
+    RESULT clock_tree PASS insertion_ps 282.7 skew_ps 33.9 slew_ps 48.2
+    RESULT idle_power PASS ratio_pct 3.48 idle_mw 1.324 idle_limit_mw 4.59 workload_mw 38.100 corner TT
+    database /work/rel21/build/eco2/final.odb
+    RESULT scan_shift PASS chains 9 flops 5606 longest 693
+    RESULT clock_tree PASS insertion_ps 283.1 skew_ps 34.2 slew_ps 48.2
+    RESULT idle_power PASS ratio_pct 3.39 idle_mw 1.324 idle_limit_mw 4.59 workload_mw 39.000 corner TT
+
+The other checks (four-state, Vt mix, IR drop, clock gating, stale words,
+spare cells, views) gave the same lines as in E2 and F5 on both levels.
+
+``signoff run --release`` on R5's build then passed on both levels, with
+nothing open: ``SIGNOFF PASS cdpc: 30 passed`` and ``SIGNOFF PASS
+cdpc_eco2: 31 passed``.

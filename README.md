@@ -4,7 +4,7 @@ Nocera-CDPC is the chromatic-dispersion pre-compensator for one polarization of 
 
 <img src="runs/layout.png" width="300" alt="cdpc routed at 1.2 GHz: four SRAMs in facing pairs on the west side, DAC pins on the east edge">
 
-**Release 2.1** adds the clamp status register CLIP (address 0x02, set when a DAC code has been limited, write 1 to clear) and moves the ID register's version field to 0x02. It is a metal-only ECO on release 2.0.1's routed database: 47 spare cells are wired on M1 to M6 and V1 to V5, and every cell keeps its master and place, fill included, so its base layers are release 2.0's ([runs/eco2.rst](runs/eco2.rst)). Its RTL, model, testbench and design file are the patch `eco/eco2.patch` on a copy of the sources, and `make eco2` builds the copy, its synthesis, the plan and the ECO stage. Run E2, in the working checkout, gives **SIGNOFF PASS** for `cdpc_eco2` with the locked limits, every own check passing on the ECO database; the base level `cdpc` keeps its locked testbench and its SIGNOFF PASS of run F5. Release 2.1 is commit 481caaf; later commits add records, notes and the record's picture target only. Its release run, `make signoff` on a clean clone of that commit with both levels, is open until [runs/release.rst](runs/release.rst) records it.
+**Release 2.1** adds the clamp status register CLIP (address 0x02, set when a DAC code has been limited, write 1 to clear) and moves the ID register's version field to 0x02. It is a metal-only ECO on release 2.0.1's routed database: 47 spare cells are wired on M1 to M6 and V1 to V5, and every cell keeps its master and place, fill included, so its base layers are release 2.0's ([runs/eco2.rst](runs/eco2.rst)). Its RTL, model, testbench and design file are the patch `eco/eco2.patch` on a copy of the sources, and `make eco2` builds the copy, its synthesis, the plan and the ECO stage. Release 2.1 is commit 481caaf (tag v2.1). Run E2 in the working checkout and run R5, `make signoff` on a clean clone beside the locked limits, give **SIGNOFF PASS** for `cdpc_eco2` and for `cdpc` (which keeps its locked testbench), every own check passing on both databases, and `signoff run --release` passes on both levels of R5's build. R5 needed commit 6cfe5df, which only stops the two levels' sub-makes racing on the flow's stamps; later commits add records and notes ([runs/release.rst](runs/release.rst)).
 
 **Release 2.0.1** is commit 0883cf1 (tag v2.0.1), the 1.2 GHz grade of release 2.0 with a corrected testbench and timing models with early arcs. Later commits add records and notes only. Its layout is release 2.0's: no input of the flow changed, and the database is run F4's. Run F5, the sign-off of that database in the working checkout, gives **SIGNOFF PASS** for `cdpc` at 0.833 ns, lock included, with tb/pending empty and every own check passing. The testbench now runs `reg_clk` at its specified 5.0 ns and checks every ENABLE, DELAY and TAP switch at its due cycle, so sign-off's bench, power and IR-drop checks run in full ([doc/verification.rst](doc/verification.rst), section Testbench release 2.0.1). The views' timing models carry the block's 5% OCV and an early arc beside every clock-to-output arc, checked against the routed database ([runs/views.rst](runs/views.rst)). Run R4, `make signoff` on a clean clone of 0883cf1 beside the locked limits (97 minutes on 8 threads), rebuilt the same database and gave SIGNOFF PASS with the same figures, the own checks passing, and `signoff run --release` on its build passed too ([runs/release.rst](runs/release.rst)).
 
@@ -53,9 +53,9 @@ Sign-off's power is read on the bench's sustained window, all four lanes at full
 
 ## Status
 
-Closed for release 2.1: the specification, interface table and model of CLIP and ID 0x02; the RTL, model, vector and testbench changes as one patch on a copy of the sources; the scripted metal-only ECO on release 2.0.1's routed database (47 spare cells, no cell added, removed, resized or moved, M7 to M9 untouched); the six new flops clocked from leaves of their own clocks and stitched into chains of their own domains; SIGNOFF PASS for `cdpc_eco2` in run E2, with the frozen table, equivalence against the patched synthesis, mutants 27 of 30 and 16 of 20, coverage 100% and 98.8%, and four planted CLIP faults; every own check on the ECO database (scan shift through all nine chains, now 5,606 flops). Closed for release 2.0.1 and unchanged: SIGNOFF PASS in runs F5 and R4 and the release bars; mutant 106 proved equivalent at its lane's output; timing models with derated late and early arcs and the own views check; the project's own checks, each seen to fail on its bad case.
+Closed for release 2.1: the specification, interface table and model of CLIP and ID 0x02; the RTL, model, vector and testbench changes as one patch on a copy of the sources; the scripted metal-only ECO on release 2.0.1's routed database (47 spare cells, no cell added, removed, resized or moved, M7 to M9 untouched); the six new flops clocked from leaves of their own clocks and stitched into chains of their own domains; SIGNOFF PASS for `cdpc_eco2` in runs E2 and R5, with the frozen table, equivalence against the patched synthesis, mutants 27 of 30 and 16 of 20, coverage 100% and 98.8%, and four planted CLIP faults; every own check on the ECO database (scan shift through all nine chains, now 5,606 flops). Closed for release 2.0.1 and unchanged: SIGNOFF PASS in runs F5 and R4 and the release bars; mutant 106 proved equivalent at its lane's output; timing models with derated late and early arcs and the own views check; the project's own checks, each seen to fail on its bad case.
 
-Open: the release run of release 2.1, `make signoff` on a clean clone with both levels and `signoff run --release` on both, is recorded in [runs/release.rst](runs/release.rst) once it has finished; until then release 2.1 is signed off in the working checkout only. The flops of the edit keep their spare names in the layout, because sign-off's frozen check counts a renamed cell as removed and added; equivalence pairs them with their RTL registers by function ([runs/eco2.rst](runs/eco2.rst)). Listed in [doc/verification.rst](doc/verification.rst): mutant survivors that change only power or the SRAM slot; switches that the outputs cannot tell from one a cycle early or late are counted, not failed, outside the `live` run.
+Closed too: the release run R5 of release 2.1 and `signoff run --release` on both levels. Open: the flops of the edit keep their spare names in the layout, because sign-off's frozen check counts a renamed cell as removed and added; equivalence pairs them with their RTL registers by function ([runs/eco2.rst](runs/eco2.rst)). Listed in [doc/verification.rst](doc/verification.rst): mutant survivors that change only power or the SRAM slot; switches that the outputs cannot tell from one a cycle early or late are counted, not failed, outside the `live` run.
 
 ## Use
 
