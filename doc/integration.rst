@@ -23,7 +23,7 @@ Changes for integration in release 2.1
 
 Release 2.1 is release 2.0.1 with the clamp status register CLIP and ID
 version 0x02, made in metal only on release 2.0.1's database (run E2, rebuilt by run R5
-from a clean clone of commit 481caaf, tag v2.1). Every
+from a clean clone of commit 481caaf and finished at 6cfe5df, tag v2.1). Every
 cell keeps its master and place, fill included, so a chip built with release
 2.0 or 2.0.1 takes release 2.1 as a change of the masks from M1 to M6 and V1
 to V5. M7 to M9 and the cuts from V6 up are unchanged.

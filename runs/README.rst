@@ -256,7 +256,7 @@ Liberty view is an estimate.
      - 7,729.5
 
    * - R5
-     - 481caaf (v2.1) and 6cfe5df, clean clone
+     - 481caaf, clean clone, then 6cfe5df (v2.1)
      - 4
      - ``make signoff``, both levels SIGNOFF PASS; ``--release`` PASS on both
      - +11.9 (ECO), +19.1 (base)

@@ -4,7 +4,7 @@ Nocera-CDPC is the chromatic-dispersion pre-compensator for one polarization of 
 
 <img src="runs/layout.png" width="300" alt="cdpc routed at 1.2 GHz: four SRAMs in facing pairs on the west side, DAC pins on the east edge">
 
-**Release 2.1** adds the clamp status register CLIP (address 0x02, set when a DAC code has been limited, write 1 to clear) and moves the ID register's version field to 0x02. It is a metal-only ECO on release 2.0.1's routed database: 47 spare cells are wired on M1 to M6 and V1 to V5, and every cell keeps its master and place, fill included, so its base layers are release 2.0's ([runs/eco2.rst](runs/eco2.rst)). Its RTL, model, testbench and design file are the patch `eco/eco2.patch` on a copy of the sources, and `make eco2` builds the copy, its synthesis, the plan and the ECO stage. Release 2.1 is commit 481caaf (tag v2.1). Run E2 in the working checkout and run R5, `make signoff` on a clean clone beside the locked limits, give **SIGNOFF PASS** for `cdpc_eco2` and for `cdpc` (which keeps its locked testbench), every own check passing on both databases, and `signoff run --release` passes on both levels of R5's build. R5 needed commit 6cfe5df, which only stops the two levels' sub-makes racing on the flow's stamps; later commits add records and notes ([runs/release.rst](runs/release.rst)).
+**Release 2.1** adds the clamp status register CLIP (address 0x02, set when a DAC code has been limited, write 1 to clear) and moves the ID register's version field to 0x02. It is a metal-only ECO on release 2.0.1's routed database: 47 spare cells are wired on M1 to M6 and V1 to V5, and every cell keeps its master and place, fill included, so its base layers are release 2.0's ([runs/eco2.rst](runs/eco2.rst)). Its RTL, model, testbench and design file are the patch `eco/eco2.patch` on a copy of the sources, and `make eco2` builds the copy, its synthesis, the plan and the ECO stage. Release 2.1 is commit 6cfe5df (tag v2.1), whose design inputs are those of commit 481caaf. Run E2 in the working checkout and run R5, `make signoff` on a clean clone beside the locked limits, give **SIGNOFF PASS** for `cdpc_eco2` and for `cdpc` (which keeps its locked testbench), every own check passing on both databases, and `signoff run --release` passes on both levels of R5's build. R5 started from a clean clone of 481caaf and finished at 6cfe5df, which only stops the two levels' sub-makes racing on the flow's stamps; later commits add records and notes ([runs/release.rst](runs/release.rst)).
 
 **Release 2.0.1** is commit 0883cf1 (tag v2.0.1), the 1.2 GHz grade of release 2.0 with a corrected testbench and timing models with early arcs. Later commits add records and notes only. Its layout is release 2.0's: no input of the flow changed, and the database is run F4's. Run F5, the sign-off of that database in the working checkout, gives **SIGNOFF PASS** for `cdpc` at 0.833 ns, lock included, with tb/pending empty and every own check passing. The testbench now runs `reg_clk` at its specified 5.0 ns and checks every ENABLE, DELAY and TAP switch at its due cycle, so sign-off's bench, power and IR-drop checks run in full ([doc/verification.rst](doc/verification.rst), section Testbench release 2.0.1). The views' timing models carry the block's 5% OCV and an early arc beside every clock-to-output arc, checked against the routed database ([runs/views.rst](runs/views.rst)). Run R4, `make signoff` on a clean clone of 0883cf1 beside the locked limits (97 minutes on 8 threads), rebuilt the same database and gave SIGNOFF PASS with the same figures, the own checks passing, and `signoff run --release` on its build passed too ([runs/release.rst](runs/release.rst)).
 
