@@ -64,7 +64,8 @@
       "+test=reg_reset +seed=7",
       "+test=resets +seed=8",
       "+test=extremes +seed=9",
-      "+test=scan_reset +seed=10"
+      "+test=scan_reset +seed=10",
+      "+test=clip +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

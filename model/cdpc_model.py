@@ -30,10 +30,12 @@ ZERO = (0, 0)
 
 ID_ADDRESS = 0x00
 ENABLE_ADDRESS = 0x01
+CLIP_ADDRESS = 0x02
+VERSION = 0x02
 
 
 def identity(taps=TAPS):
-    return 0x43440100 | taps
+    return 0x43440000 | (VERSION << 8) | taps
 
 
 ID = identity(TAPS)
@@ -54,6 +56,10 @@ def clamp_delay(value32):
 
 def tap_word(pair):
     return (pair[0] & 0xFF) | ((pair[1] & 0xFF) << 8)
+
+
+def clears_clip(data):
+    return data is not None and data & 1 == 1
 
 
 def reset_taps(taps=TAPS):
@@ -166,6 +172,10 @@ def dac_code(y):
     return (dac_value(y[0]), dac_value(y[1]))
 
 
+def is_limited(y):
+    return abs(round_shift(y, DAC_SHIFT)) > DAC_LIMIT
+
+
 def dac_sample(vhistory, p):
     return dac_code(branch(vhistory, p))
 
@@ -181,6 +191,7 @@ def make_cycle(taps=TAPS, **fields):
         'enable': [0] * LANES,
         'delay': [0] * LANES,
         'tap': [reset_taps(taps) for _ in range(LANES)],
+        'clip_write': None,  # data of a CLIP write switching in this cycle
     }
     for key, value in fields.items():
         if key not in cycle:
@@ -210,7 +221,7 @@ def check_lanes(values, name, c, low, high):
 
 
 def check_cycle(cycle, c, taps):
-    missing = {'sc_valid', 'sc_i', 'sc_q', 'reset', 'enable', 'delay', 'tap'} - set(cycle)
+    missing = {'sc_valid', 'sc_i', 'sc_q', 'reset', 'enable', 'delay', 'tap', 'clip_write'} - set(cycle)
     if missing:
         raise ValueError('cycle %d: missing %s' % (c, ', '.join(sorted(missing))))
     check_bit(cycle['sc_valid'], 'sc_valid', c)
@@ -219,6 +230,9 @@ def check_cycle(cycle, c, taps):
     check_lanes(cycle['sc_q'], 'sc_q', c, -128, 127)
     check_lanes(cycle['enable'], 'enable', c, 0, 1)
     check_lanes(cycle['delay'], 'delay', c, 0, MAX_DELAY)
+    data = cycle['clip_write']
+    if data is not None and (not is_integer(data) or not 0 <= data <= 0xFFFFFFFF):
+        raise ValueError('cycle %d: clip_write must be None or a 32-bit word, got %r' % (c, data))
     if len(cycle['tap']) != LANES:
         raise ValueError('cycle %d: tap needs %d lanes' % (c, LANES))
     for lane_taps in cycle['tap']:
@@ -305,11 +319,49 @@ def simulate_trace(cycles, taps=TAPS):
         if at(c - LATENCY)['sc_valid'] and not any(at(i)['reset'] for i in range(c - LATENCY, c)):
             valid[c] = 1
 
+    # 7. clamp status
+    limited = [int(any(is_limited(part) for sample in y[c] for part in sample)) for c in range(count)]
+    clip = [0] * count
+    for c in range(1, count):
+        if cycles[c - 1]['reset']:
+            clip[c] = 0
+        elif limited[c - 1]:
+            clip[c] = 1
+        elif clears_clip(cycles[c]['clip_write']):
+            clip[c] = 0
+        else:
+            clip[c] = clip[c - 1]
+
     outputs = [{'dac_valid': valid[c],
                 'dac_i': [o[c][p][0] for p in range(OUTPUTS)],
                 'dac_q': [o[c][p][1] for p in range(OUTPUTS)]} for c in range(count)]
-    return {'start': start, 'u': u, 'z': z, 'z_rounded': z_rounded, 'v': v, 'y': y, 'outputs': outputs}
+    return {'start': start, 'u': u, 'z': z, 'z_rounded': z_rounded, 'v': v, 'y': y,
+            'limited': limited, 'clip': clip, 'outputs': outputs}
 
 
 def simulate(cycles, taps=TAPS):
     return simulate_trace(cycles, taps)['outputs']
+
+
+# REGISTER READS
+
+# A read whose switch cycle is s returns the registers as they stand in cycle s - 1. The tap fields take a TAP write one
+# cycle after its switch cycle, which no read can see, because accesses reach the core at least 20 cycles apart.
+def read_register(address, cycles, trace, s, taps=TAPS):
+    if not 0 <= s <= len(cycles):
+        raise ValueError('switch cycle %r outside 0..%d' % (s, len(cycles)))
+    cycle = cycles[s - 1] if s > 0 else make_cycle(taps, reset=1)
+    clip = trace['clip'][s - 1] if s > 0 else 0
+    if address == ID_ADDRESS:
+        return identity(taps)
+    if address == ENABLE_ADDRESS:
+        return sum(bit << lane for lane, bit in enumerate(cycle['enable']))
+    if address == CLIP_ADDRESS:
+        return clip
+    for lane in range(LANES):
+        if address == delay_address(lane):
+            return cycle['delay'][lane]
+        for j in range(taps):
+            if address == tap_address(lane, j):
+                return tap_word(cycle['tap'][lane][j])
+    return 0

@@ -149,8 +149,8 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(model.clamp_delay(512), 500)
         self.assertEqual(model.clamp_delay(0xFFFFFFFF), 500)
         self.assertEqual(model.clamp_delay(0x00010005), 500)
-        self.assertEqual(model.ID, 0x43440103)
-        self.assertEqual(model.identity(4), 0x43440104)
+        self.assertEqual(model.ID, 0x43440203)
+        self.assertEqual(model.identity(4), 0x43440204)
 
 
 # DAC CODE RANGE
@@ -305,6 +305,199 @@ class Polyphase(unittest.TestCase):
                 self.assertEqual(trace['y'][c][p], expected, (p, c))
                 got = (trace['outputs'][c]['dac_i'][p], trace['outputs'][c]['dac_q'][p])
                 self.assertEqual(got, model.dac_code(expected), (p, c))
+
+
+# CLAMP STATUS
+
+# A tap of (-128, -128) turns the sample (-v, v) into the lane output (v, 0). An impulse on all four lanes then gives
+# branch 0 the rounded sum 508 * 512 * S / 2^19 in cycle n + 20, S being the sum of the four v, and keeps every other
+# rounded sum inside the code range. S = 258 rounds to 128 and S = 257 to 127.
+CLAMP_TAP = (-128, -128)
+CLAMP_DELAY = 20
+OVER = (65, 65, 64, 64)
+EDGE = (65, 64, 64, 64)
+
+
+def clamp_cycles(count, impulses, taps=3):
+    tap = [[CLAMP_TAP] + [model.ZERO] * (taps - 1) for _ in range(model.LANES)]
+    cycles = running_cycles(count, taps, tap=tap)
+    for n, lanes in impulses.items():
+        cycles[n]['sc_valid'] = 1
+        cycles[n]['sc_i'] = [-value for value in lanes]
+        cycles[n]['sc_q'] = list(lanes)
+    return cycles
+
+
+def hold_reset(cycles, first, last):
+    for c in range(first, len(cycles)):
+        cycles[c]['enable'] = [0] * model.LANES
+        cycles[c]['reset'] = 1 if c < last else 0
+
+
+def limited_by_definition(trace):
+    flags = []
+    for row in trace['y']:
+        codes = [reference_round(part, model.DAC_SHIFT) for y in row for part in y]
+        flags.append(int(any(not -127 <= code <= 127 for code in codes)))
+    return flags
+
+
+def ones(flags):
+    return [c for c, flag in enumerate(flags) if flag]
+
+
+class ClampStatus(unittest.TestCase):
+
+    def test_limited_at_the_code_boundary(self):
+        for taps in (2, 3, 4):
+            for sign in (1, -1):
+                for lanes, expected in ((OVER, [10 + CLAMP_DELAY]), (EDGE, [])):
+                    cycles = clamp_cycles(60, {10: [sign * value for value in lanes]}, taps)
+                    trace = model.simulate_trace(cycles, taps)
+                    self.assertEqual(ones(trace['limited']), expected, (taps, sign, lanes))
+                    self.assertEqual(trace['outputs'][10 + CLAMP_DELAY]['dac_i'][0], sign * 127, (taps, sign, lanes))
+                    rounded = model.round_shift(trace['y'][10 + CLAMP_DELAY][0][0], model.DAC_SHIFT)
+                    self.assertEqual(rounded, sign * (128 if lanes == OVER else 127))
+
+    def test_limited_follows_the_rounded_sums(self):
+        generator = random.Random(13)
+        for taps in (2, 3, 4):
+            tap = [[generator.choice(CORNERS) for _ in range(taps)] for _ in range(model.LANES)]
+            cycles = running_cycles(300, taps, tap=tap)
+            for c in range(40, 200):
+                cycles[c]['sc_valid'] = generator.randint(0, 1)
+                for k in range(model.LANES):
+                    cycles[c]['sc_i'][k], cycles[c]['sc_q'][k] = generator.choice(CORNERS)
+            trace = model.simulate_trace(cycles, taps)
+            self.assertEqual(trace['limited'], limited_by_definition(trace), taps)
+            self.assertIn(0, trace['limited'][40 + 18:200])
+            self.assertIn(1, trace['limited'])
+
+    def test_limited_ignores_the_reset_term(self):
+        cycles = clamp_cycles(120, {10: OVER})
+        hold_reset(cycles, 25, 70)
+        trace = model.simulate_trace(cycles)
+        self.assertEqual(ones(trace['limited']), [10 + CLAMP_DELAY])
+        self.assertEqual(trace['outputs'][10 + CLAMP_DELAY]['dac_i'], [0] * model.OUTPUTS)
+        self.assertEqual(ones(trace['clip']), [])
+
+    def test_clip_set_from_the_next_cycle(self):
+        cycles = clamp_cycles(200, {10: OVER, 60: OVER})
+        trace = model.simulate_trace(cycles)
+        code = 10 + CLAMP_DELAY
+        self.assertEqual(trace['clip'], [0] * (code + 1) + [1] * (200 - code - 1))
+        self.assertEqual(model.read_register(model.CLIP_ADDRESS, cycles, trace, code + 1), 0)
+        self.assertEqual(model.read_register(model.CLIP_ADDRESS, cycles, trace, code + 2), 1)
+
+    def test_clip_keeps_no_count(self):
+        generator = random.Random(14)
+        tap = [[generator.choice(CORNERS) for _ in range(3)] for _ in range(model.LANES)]
+        cycles = running_cycles(200, tap=tap)
+        for c in range(100):
+            cycles[c]['sc_valid'] = 1
+            for k in range(model.LANES):
+                cycles[c]['sc_i'][k], cycles[c]['sc_q'][k] = generator.choice(CORNERS)
+        cycles[150]['clip_write'] = 1
+        trace = model.simulate_trace(cycles)
+        self.assertGreater(sum(trace['limited']), 10)
+        first = trace['limited'].index(1)
+        self.assertEqual(trace['clip'][first + 1:150], [1] * (149 - first))
+        self.assertEqual(trace['clip'][150:], [0] * 50)
+
+    def test_clear(self):
+        cycles = clamp_cycles(200, {10: OVER, 100: OVER})
+        cycles[50]['clip_write'] = 1
+        trace = model.simulate_trace(cycles)
+        self.assertEqual(trace['clip'][31:50], [1] * 19)
+        self.assertEqual(trace['clip'][50:121], [0] * 71)
+        self.assertEqual(trace['clip'][121:], [1] * 79)
+        self.assertEqual(model.read_register(model.CLIP_ADDRESS, cycles, trace, 50), 1)
+        self.assertEqual(model.read_register(model.CLIP_ADDRESS, cycles, trace, 51), 0)
+
+    def test_set_meets_clear(self):
+        code = 60 + CLAMP_DELAY
+        for switch, expected in ((code, [0, 1, 1]), (code + 1, [1, 1, 1]), (code + 2, [None, 1, 0])):
+            cycles = clamp_cycles(150, {10: OVER, 60: OVER})
+            cycles[switch]['clip_write'] = 1
+            trace = model.simulate_trace(cycles)
+            for c, value in zip((code, code + 1, code + 2), expected):
+                if value is not None:
+                    self.assertEqual(trace['clip'][c], value, (switch, c))
+            self.assertEqual(trace['clip'][code + 3:], [1 if switch <= code + 1 else 0] * (150 - code - 3), switch)
+
+    def test_write_with_bit_0_low(self):
+        cycles = clamp_cycles(200, {10: OVER})
+        for c, data in ((20, 0xFFFFFFFE), (50, 0), (80, 0xFFFFFFFE), (110, 0x2), (140, 0xFFFFFFFF)):
+            cycles[c]['clip_write'] = data
+        trace = model.simulate_trace(cycles)
+        self.assertEqual(trace['clip'][:31], [0] * 31)
+        self.assertEqual(trace['clip'][31:140], [1] * 109)
+        self.assertEqual(trace['clip'][140:], [0] * 60)
+
+    def test_reset_wins(self):
+        code = 10 + CLAMP_DELAY
+
+        # code in the cycle before R, then a read and a clear in the first cycle after R
+        cycles = clamp_cycles(150, {10: OVER})
+        hold_reset(cycles, code + 1, code + 41)
+        cycles[code + 41]['clip_write'] = 1
+        trace = model.simulate_trace(cycles)
+        self.assertEqual(ones(trace['clip']), [code + 1])
+        self.assertEqual(model.read_register(model.CLIP_ADDRESS, cycles, trace, code + 41), 0)
+
+        # code in the first cycle of R
+        cycles = clamp_cycles(150, {10: OVER})
+        hold_reset(cycles, code, code + 40)
+        trace = model.simulate_trace(cycles)
+        self.assertEqual(ones(trace['limited']), [code])
+        self.assertEqual(ones(trace['clip']), [])
+
+        # CLIP set long before R
+        cycles = clamp_cycles(200, {10: OVER})
+        hold_reset(cycles, 100, 140)
+        trace = model.simulate_trace(cycles)
+        self.assertEqual(trace['clip'][code + 1:101], [1] * (100 - code))
+        self.assertEqual(trace['clip'][101:], [0] * 99)
+
+    def test_idle_keeps_clip(self):
+        cycles = clamp_cycles(200, {10: OVER, 60: OVER})
+        for c in range(40, 200):
+            cycles[c]['enable'] = [0] * model.LANES
+        trace = model.simulate_trace(cycles)
+        self.assertEqual(ones(trace['limited']), [10 + CLAMP_DELAY])
+        self.assertEqual(trace['clip'][31:], [1] * 169)
+
+    def test_register_reads(self):
+        for taps in (2, 3, 4):
+            cycles = clamp_cycles(100, {10: OVER}, taps)
+            for c in range(50, 100):
+                cycles[c]['enable'] = [1, 0, 1, 1]
+                cycles[c]['delay'] = [500, 1, 0, 37]
+            trace = model.simulate_trace(cycles, taps)
+            self.assertEqual(model.read_register(model.ID_ADDRESS, cycles, trace, 99, taps), 0x43440200 | taps)
+            self.assertEqual(model.read_register(model.CLIP_ADDRESS, cycles, trace, 99, taps), 1)
+            self.assertEqual(model.read_register(model.ENABLE_ADDRESS, cycles, trace, 99, taps), 0xD)
+            self.assertEqual(model.read_register(model.delay_address(0), cycles, trace, 99, taps), 500)
+            self.assertEqual(model.read_register(model.delay_address(3), cycles, trace, 99, taps), 37)
+            self.assertEqual(model.read_register(model.tap_address(2, 0), cycles, trace, 99, taps), 0x8080)
+            for address in range(0x03, 0x08):
+                self.assertEqual(model.read_register(address, cycles, trace, 99, taps), 0, hex(address))
+            for address in [model.tap_address(k, j) for k in range(model.LANES) for j in range(taps, model.MAX_TAPS)]:
+                self.assertEqual(model.read_register(address, cycles, trace, 99, taps), 0, hex(address))
+            for address in range(0x25, 0x40):
+                self.assertEqual(model.read_register(address, cycles, trace, 99, taps), 0, hex(address))
+            self.assertEqual(model.read_register(model.ENABLE_ADDRESS, cycles, trace, 0, taps), 0)
+            self.assertEqual(model.read_register(model.tap_address(1, 0), cycles, trace, 0, taps), 0x7F)
+            self.assertEqual(model.read_register(model.CLIP_ADDRESS, cycles, trace, 0, taps), 0)
+            with self.assertRaises(ValueError):
+                model.read_register(model.CLIP_ADDRESS, cycles, trace, 101, taps)
+
+    def test_clip_write_is_checked(self):
+        for data in (-1, 1 << 32, 0.5, '1'):
+            cycles = clamp_cycles(40, {})
+            cycles[5]['clip_write'] = data
+            with self.assertRaises(ValueError):
+                model.simulate(cycles)
 
 
 def main():

@@ -25,7 +25,7 @@ module cdpc #(
 );
 
   localparam LATENCY = 18;
-  localparam REGISTERS = 2 + 4 * (1 + TAPS);
+  localparam REGISTERS = 3 + 4 * (1 + TAPS);
 
   // RESETS
   wire core_reset;
@@ -96,21 +96,26 @@ module cdpc #(
 
   // CONFIGURATION
   wire [3:0]           enable;
+  wire [3:0]           clip_stage;
   wire [35:0]          delay;
   wire [64*TAPS-1:0]   taps;
+  wire [3:0]           tap_write;
 
   cdpc_config #(
     .TAPS(TAPS)
   ) u_config (
     .clock(clk),
+    .test_enable(scan_en),
     .reset(core_reset),
     .write_enable(config_write),
     .select(select),
     .write_data(write_data),
     .read_data(config_data),
+    .clip_stage(clip_stage),
     .enable(enable),
     .delay(delay),
-    .taps(taps)
+    .taps(taps),
+    .tap_write(tap_write)
   );
 
   // CLOCK GATES
@@ -170,10 +175,12 @@ module cdpc #(
     .TAPS(TAPS)
   ) u_lane0 (
     .clock(lane_clock[0]),
+    .test_enable(scan_en),
     .reset(core_reset),
     .enable(enable[0]),
     .delay(delay[8:0]),
     .taps(taps[16*TAPS-1:0]),
+    .tap_write(tap_write[0]),
     .sample_valid(sc_valid),
     .sample_i(sc_i[7:0]),
     .sample_q(sc_q[7:0]),
@@ -185,10 +192,12 @@ module cdpc #(
     .TAPS(TAPS)
   ) u_lane1 (
     .clock(lane_clock[1]),
+    .test_enable(scan_en),
     .reset(core_reset),
     .enable(enable[1]),
     .delay(delay[17:9]),
     .taps(taps[32*TAPS-1:16*TAPS]),
+    .tap_write(tap_write[1]),
     .sample_valid(sc_valid),
     .sample_i(sc_i[15:8]),
     .sample_q(sc_q[15:8]),
@@ -200,10 +209,12 @@ module cdpc #(
     .TAPS(TAPS)
   ) u_lane2 (
     .clock(lane_clock[2]),
+    .test_enable(scan_en),
     .reset(core_reset),
     .enable(enable[2]),
     .delay(delay[26:18]),
     .taps(taps[48*TAPS-1:32*TAPS]),
+    .tap_write(tap_write[2]),
     .sample_valid(sc_valid),
     .sample_i(sc_i[23:16]),
     .sample_q(sc_q[23:16]),
@@ -215,10 +226,12 @@ module cdpc #(
     .TAPS(TAPS)
   ) u_lane3 (
     .clock(lane_clock[3]),
+    .test_enable(scan_en),
     .reset(core_reset),
     .enable(enable[3]),
     .delay(delay[35:27]),
     .taps(taps[64*TAPS-1:48*TAPS]),
+    .tap_write(tap_write[3]),
     .sample_valid(sc_valid),
     .sample_i(sc_i[31:24]),
     .sample_q(sc_q[31:24]),
@@ -232,6 +245,7 @@ module cdpc #(
     .reset(core_reset),
     .lane_i(lane_i),
     .lane_q(lane_q),
+    .clip_stage(clip_stage),
     .dac_i(dac_i),
     .dac_q(dac_q)
   );

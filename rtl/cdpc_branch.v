@@ -14,7 +14,8 @@ module cdpc_branch #(
   input  wire [WIDTH-1:0] sample_i,           // V_p / 2^SCALE
   input  wire [WIDTH-1:0] sample_q,
   output reg  [7:0]       code_i,
-  output reg  [7:0]       code_q
+  output reg  [7:0]       code_q,
+  output wire             clamp               // either code takes its limit at the next edge
 );
 
   // SIZES
@@ -209,6 +210,8 @@ module cdpc_branch #(
   // A rounded -128 takes the negative limit as well, so that every code lies in -127 to +127 and can be negated.
   wire clamp_i = overflow_i || biased_i[DROP+7:DROP] == 8'h80;
   wire clamp_q = overflow_q || biased_q[DROP+7:DROP] == 8'h80;
+  assign clamp = clamp_i | clamp_q;
+
   wire [7:0] limit_i = {biased_i[SUM_WIDTH], {6{~biased_i[SUM_WIDTH]}}, 1'b1};
   wire [7:0] limit_q = {biased_q[SUM_WIDTH], {6{~biased_q[SUM_WIDTH]}}, 1'b1};
 

@@ -1,7 +1,7 @@
 // Register clock side of the register port.
 module cdpc_csr_port #(
   parameter TAPS = 4,
-  parameter REGISTERS = 2 + 4 * (1 + TAPS)
+  parameter REGISTERS = 3 + 4 * (1 + TAPS)
 ) (
   input             clock,
   input             reset,
@@ -66,6 +66,7 @@ module cdpc_csr_port #(
       for (tap = 0; tap < TAPS; tap = tap + 1)
         decoded[3+(1+TAPS)*lane+tap] = csr_addr == 9 + 8 * lane + tap;
     end
+    decoded[REGISTERS-1] = csr_addr == 6'h02;
   end
 
   // CAPTURED FIELDS

@@ -1,8 +1,9 @@
-// Gathered SRAM delay line with stateless read addressing and a fill guard.
+// Gathered SRAM delay line with stateless read addressing, a held read word and a fill guard.
 `default_nettype none
 
 module cdpc_delay_line (
   input  wire       clock,
+  input  wire       test_enable,
   input  wire       reset,
   input  wire       enable,
   input  wire [8:0] delay,      // 0 to 500, clamped by the configuration
@@ -71,14 +72,29 @@ always @(posedge clock) begin
   select_ready <= read_ready & running;
 end
 
+// HELD WORD
+// The macro output keeps the last word read while its read clock is gated. The word of the previous cycle is the
+// word at the output whenever the lane ran then, because a cycle without a read had the same word. No write ever
+// reaches the held word: a word in use is written again only at a delay of 508, above the clamp of 500.
+reg  [6:0] held_word;
+reg        held_valid;
+wire       read_enable = !held_valid || read_word != held_word;
+
+always @(posedge clock) begin
+  held_word <= read_word;
+  held_valid <= running;
+end
+
 // SRAM
 wire [63:0] read_data;
 
 cdpc_sram u_sram (
   .clock         (clock),
+  .test_enable   (test_enable),
   .write_enable  (write_enable),
   .write_address (position[8:2]),
   .write_data    ({sample_q, sample_i, gather}),
+  .read_enable   (read_enable),
   .read_address  (read_word),
   .read_data     (read_data)
 );

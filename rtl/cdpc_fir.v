@@ -5,9 +5,11 @@ module cdpc_fir #(
   parameter TAPS = 4
 ) (
   input  wire               clock,
+  input  wire               test_enable,
   input  wire               reset,
   input  wire               enable,
   input  wire [16*TAPS-1:0] taps,
+  input  wire               tap_write,    // a TAP register of this lane loads at the next edge
   input  wire [7:0]         sample_i,
   input  wire [7:0]         sample_q,
   output wire [9:0]         out_i,
@@ -63,9 +65,35 @@ localparam TERM_LEVELS = depth(TERMS);
 // TAP COPY
 // The configuration registers sit at the north edge, so the products read a
 // copy kept beside the lane. A tap write reaches the products one cycle later.
-reg [16*TAPS-1:0] tap_copy;
+// The copy loads behind its own gate, in the cycle after a TAP load, in the
+// lane's first enabled cycle, since a load behind the closed lane gate is
+// lost, and through the core reset.
+reg tap_loaded;   // a TAP load in the previous cycle
+reg was_enabled;
 
 always @(posedge clock) begin
+  if (reset) begin
+    tap_loaded <= 1'b0;
+    was_enabled <= 1'b0;
+  end else begin
+    tap_loaded <= tap_write;
+    was_enabled <= enable;
+  end
+end
+
+wire copy_enable = tap_loaded | (enable & ~was_enabled) | reset;
+wire copy_clock;
+
+cdpc_clock_gate u_copy_gate (
+  .clock       (clock),
+  .enable      (copy_enable),
+  .test_enable (test_enable),
+  .gated_clock (copy_clock)
+);
+
+reg [16*TAPS-1:0] tap_copy;
+
+always @(posedge copy_clock) begin
   tap_copy <= taps;
 end
 

@@ -5,10 +5,12 @@ module cdpc_lane #(
   parameter TAPS = 4
 ) (
   input  wire                clock,
+  input  wire                test_enable,
   input  wire                reset,
   input  wire                enable,
   input  wire [8:0]          delay,
   input  wire [16*TAPS-1:0]  taps,
+  input  wire                tap_write,
   input  wire                sample_valid,
   input  wire [7:0]          sample_i,
   input  wire [7:0]          sample_q,
@@ -37,14 +39,15 @@ wire [7:0] delayed_i;
 wire [7:0] delayed_q;
 
 cdpc_delay_line u_delay_line (
-  .clock     (clock),
-  .reset     (reset),
-  .enable    (enable),
-  .delay     (delay),
-  .sample_i  (valid_i),
-  .sample_q  (valid_q),
-  .delayed_i (delayed_i),
-  .delayed_q (delayed_q)
+  .clock       (clock),
+  .test_enable (test_enable),
+  .reset       (reset),
+  .enable      (enable),
+  .delay       (delay),
+  .sample_i    (valid_i),
+  .sample_q    (valid_q),
+  .delayed_i   (delayed_i),
+  .delayed_q   (delayed_q)
 );
 
 // TRANSPORT TO FIR
@@ -60,14 +63,16 @@ end
 cdpc_fir #(
   .TAPS (TAPS)
 ) u_fir (
-  .clock    (clock),
-  .reset    (reset),
-  .enable   (enable),
-  .taps     (taps),
-  .sample_i (transport_i),
-  .sample_q (transport_q),
-  .out_i    (out_i),
-  .out_q    (out_q)
+  .clock       (clock),
+  .test_enable (test_enable),
+  .reset       (reset),
+  .enable      (enable),
+  .taps        (taps),
+  .tap_write   (tap_write),
+  .sample_i    (transport_i),
+  .sample_q    (transport_q),
+  .out_i       (out_i),
+  .out_q       (out_q)
 );
 
 endmodule

@@ -63,3 +63,10 @@ max = 20
 [[goal]]
 figure = "die_area_um2"
 max = 16600
+
+# POWER
+# Full-load power at TT on the bench's sustained window, SRAMs included:
+# 20% below release 2.1 (79.8 mW with the same bench and workload).
+[[goal]]
+figure = "power_mw"
+max = 63.8

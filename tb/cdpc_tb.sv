@@ -13,10 +13,14 @@ module cdpc_tb;
   localparam int LATENCY = 18;
   localparam int DAC_LIMIT = 127;          // symmetric, so -128 never appears
   localparam int FULL_SCALE_CYCLES = 200;
+  localparam int BURST_LENGTH = 16;
+  localparam int BURST_TAIL = 40;          // from the end of a burst to the last code that it moves
+  localparam int LOOK_BACK = 30000;        // cycles searched for the event that set a CLIP value
 
   localparam bit [5:0] ID_ADDRESS = 6'h00;
   localparam bit [5:0] ENABLE_ADDRESS = 6'h01;
-  localparam bit [23:0] ID_PREFIX = 24'h4344_01;
+  localparam bit [5:0] CLIP_ADDRESS = 6'h02;
+  localparam bit [23:0] ID_PREFIX = 24'h4344_02;
 
   localparam int G [32] = '{
     -1, -4, -9, -18, -27, -33, -30, -15,
@@ -30,6 +34,7 @@ module cdpc_tb;
   localparam int DATA_FIXED = 3;
   localparam int DATA_IMPULSE = 4;
   localparam int DATA_VECTORS = 5;
+  localparam int DATA_BURST = 6;
 
   localparam int ACCESS_OPEN = 0;
   localparam int ACCESS_DONE = 1;
@@ -42,7 +47,22 @@ module cdpc_tb;
   localparam int SWITCH_ENABLE = 0;
   localparam int SWITCH_DELAY = 1;
   localparam int SWITCH_TAP = 2;
+  localparam int SWITCH_CLIP = 3;
   localparam int TELL_APART_TRIES = 8;
+
+  localparam int RUN_NONE = -1;
+  localparam int RUN_WORKLOAD = 0;
+  localparam int RUN_VECTORS = 1;
+  localparam int RUN_IDLE = 2;
+  localparam int RUN_DELAYS = 3;
+  localparam int RUN_REGISTERS = 4;
+  localparam int RUN_LIVE = 5;
+  localparam int RUN_CORE_RESET = 6;
+  localparam int RUN_REGISTER_RESET = 7;
+  localparam int RUN_RESETS = 8;
+  localparam int RUN_EXTREMES = 9;
+  localparam int RUN_SCAN_RESET = 10;
+  localparam int RUN_CLIP = 11;
 
   // DEVICE UNDER TEST
   logic clk = 0;
@@ -92,6 +112,8 @@ module cdpc_tb;
   // BENCH STATE
   string test_name = "workload";
   int seed = 1;
+  int started_run = RUN_NONE;
+  bit run_finished = 0;
   real period_ns = 1.0;
   real reg_period_ns = 5.0;
   int clk_half_ps = 500;
@@ -112,6 +134,10 @@ module cdpc_tb;
   int valid_percent = 100;
   int impulse_at [4] = '{-1, -1, -1, -1};
   bit [15:0] fixed_sample [4] = '{0, 0, 0, 0};
+  int burst_from = 0;                      // fixed samples in these pin cycles, zero around them
+  int burst_to = 0;
+  int burst_first_offset = 0;              // first and last limited code of a burst, from its ends
+  int burst_last_offset = 0;
   bit blind = 0;                           // outputs undefined, as during a scan shift
   bit reg_blind = 0;
 
@@ -146,6 +172,9 @@ module cdpc_tb;
   bit expected_valid [HISTORY];
   bit [63:0] expected_i [HISTORY];
   bit [63:0] expected_q [HISTORY];
+  int rounded_code [HISTORY][16];          // branch sums rounded by 19 bits, I of samples 0 to 7 then Q
+  bit limit_history [HISTORY];             // L(c)
+  bit clip_history [HISTORY];              // CLIP(c)
   int check_next = 1;
 
   // register accesses
@@ -167,6 +196,7 @@ module cdpc_tb;
   int access_accept_low [ACCESSES];        // reg_clk edges that may have accepted the request
   int access_accept_high [ACCESSES];
   bit access_told_apart [ACCESSES];        // switch one cycle early and late both fail
+  bit access_counted [ACCESSES];
   int pending_start = -1;
   int open_access = -1;
   bit chain_open = 0;
@@ -175,11 +205,34 @@ module cdpc_tb;
   int writes_unresolved = 0;
 
   // switch cycles by register kind
-  int switch_told_apart [3] = '{0, 0, 0};
-  int switch_not_told_apart [3] = '{0, 0, 0};
-  int switch_without_effect [3] = '{0, 0, 0};
-  int switch_by_edges [3] = '{0, 0, 0};  // accepting edge not known exactly
-  int switch_by_window [3] = '{0, 0, 0};
+  int switch_told_apart [4] = '{0, 0, 0, 0};
+  int switch_not_told_apart [4] = '{0, 0, 0, 0};
+  int switch_without_effect [4] = '{0, 0, 0, 0};
+  int switch_by_edges [4] = '{0, 0, 0, 0};  // accepting edge not known exactly
+  int switch_by_window [4] = '{0, 0, 0, 0};
+
+  // CLIP checks
+  int clip_reads_exact = 0;                // read at its known switch cycle
+  int clip_reads_window = 0;
+  int clip_reads_one = 0;
+  int clip_set_due = 0;                    // first limited code in cycle s - 2, reads 1
+  int clip_set_early = 0;                  // first limited code in cycle s - 1, reads the old 0
+  int clip_held = 0;                       // 1 with no limited code in cycle s - 2
+  int clip_cleared = 0;                    // 0 from a clear of a set CLIP
+  int clip_clear_told = 0;                 // cleared after a limited code in s - 2, which a clear one cycle early loses to
+  int clip_set_wins = 0;                   // limited code in s - 1 of a clearing write
+  int clip_low_writes = 0;                 // writes with bit 0 low to a set CLIP
+  int clip_core_reset = 0;                 // 0 after rst_n cleared a set CLIP
+  int clip_limit_before_reset = 0;         // limited code in the cycle before R
+  int clip_both_resets = 0;
+  int clip_register_reset = 0;             // 1 kept through reg_rst_n
+  int clip_set_in_register_reset = 0;      // set while the register port was in reset
+  int clip_after_reset = 0;                // access in the first cycle after R
+  int unused_reads = 0;                    // addresses 0x03 to 0x07
+  int id_reads = 0;
+  int register_resets = 0;
+  int register_reset_from [64];            // clk cycles of each reg_rst_n pulse
+  int register_reset_to [64];
 
   // register port monitor
   bit [31:0] held_rdata = 0;
@@ -201,7 +254,13 @@ module cdpc_tb;
   bit vector_dac_valid [LINES];
   bit [63:0] vector_dac_i [LINES];
   bit [63:0] vector_dac_q [LINES];
+  bit vector_limit [LINES];
   int vector_write_count = 0;
+  bit vector_flag_known [HISTORY];         // vector line played in this cycle, with its clamp flag
+  bit vector_flag [HISTORY];
+  int vector_lines_played = 0;
+  int vector_flags_checked = 0;
+  int vector_flags_limited = 0;
   bit [5:0] vector_write_address [64];
   bit [31:0] vector_write_data [64];
 
@@ -274,7 +333,7 @@ module cdpc_tb;
 
   function automatic bit writable(input bit [5:0] address);
     int offset;
-    if (address == ENABLE_ADDRESS) return 1;
+    if (address == ENABLE_ADDRESS || address == CLIP_ADDRESS) return 1;
     if (address < 8 || address >= 40) return 0;
     offset = int'(address[2:0]);
     return offset <= taps;
@@ -285,6 +344,7 @@ module cdpc_tb;
     int offset;
     if (address == ID_ADDRESS) return {ID_PREFIX, 8'(taps)};
     if (address == ENABLE_ADDRESS) return {28'd0, config_enable[t]};
+    if (address == CLIP_ADDRESS) return {31'd0, clip_history[t]};
     if (address < 8 || address >= 40) return 0;
     lane = int'(address[5:3]) - 1;
     offset = int'(address[2:0]);
@@ -352,7 +412,46 @@ module cdpc_tb;
     end
   endtask
 
+  function automatic bit outside_codes(input int rounded);
+    return rounded > DAC_LIMIT || rounded < -DAC_LIMIT;
+  endfunction
+
+  function automatic bit clears_clip(input int t);
+    int index;
+    if (!switch_at.exists(t)) return 0;
+    index = switch_at[t];
+    return access_address[index] == CLIP_ADDRESS && access_data[index][0];
+  endfunction
+
   // REFERENCE EQUATIONS
+  function automatic void idft(input int lane_i [4], input int lane_q [4], output int idft_i [8], output int idft_q [8]);
+    int a_i, a_q, b_i, b_q, c_i, c_q, d_i, d_q;
+    a_i = lane_i[1] + lane_i[2];
+    a_q = lane_q[1] + lane_q[2];
+    b_i = lane_i[2] - lane_i[1];
+    b_q = lane_q[2] - lane_q[1];
+    c_i = lane_i[0] + lane_i[3];
+    c_q = lane_q[0] + lane_q[3];
+    d_i = lane_i[3] - lane_i[0];
+    d_q = lane_q[3] - lane_q[0];
+    idft_i[0] = 512 * (c_i + a_i);
+    idft_q[0] = 512 * (c_q + a_q);
+    idft_i[1] = -512 * d_q + 362 * (a_i - b_q);
+    idft_q[1] = 512 * d_i + 362 * (a_q + b_i);
+    idft_i[2] = 512 * (-c_i - b_q);
+    idft_q[2] = 512 * (-c_q + b_i);
+    idft_i[3] = 512 * d_q + 362 * (-a_i - b_q);
+    idft_q[3] = -512 * d_i + 362 * (-a_q + b_i);
+    idft_i[4] = 512 * (c_i - a_i);
+    idft_q[4] = 512 * (c_q - a_q);
+    idft_i[5] = -512 * d_q - 362 * (a_i - b_q);
+    idft_q[5] = 512 * d_i - 362 * (a_q + b_i);
+    idft_i[6] = 512 * (-c_i + b_q);
+    idft_q[6] = 512 * (-c_q - b_i);
+    idft_i[7] = 512 * d_q + 362 * (a_i + b_q);
+    idft_q[7] = -512 * d_i + 362 * (a_q - b_i);
+  endfunction
+
   task automatic reference_cycle(input int t);
     bit active;
     bit [15:0] u;
@@ -363,12 +462,16 @@ module cdpc_tb;
     int h_q;
     int s_i;
     int s_q;
-    int a_i, a_q, b_i, b_q, c_i, c_q, d_i, d_q;
+    int lane_i [4];
+    int lane_q [4];
+    int idft_i [8];
+    int idft_q [8];
     longint y_i;
     longint y_q;
     bit [63:0] word_i;
     bit [63:0] word_q;
     bit valid;
+    bit limited;
 
     // lanes
     for (int k = 0; k < 4; k++) begin
@@ -399,54 +502,46 @@ module cdpc_tb;
     end
 
     // IDFT
-    if (t >= 3) begin
-      a_i = z_i[1][t - 3] + z_i[2][t - 3];
-      a_q = z_q[1][t - 3] + z_q[2][t - 3];
-      b_i = z_i[2][t - 3] - z_i[1][t - 3];
-      b_q = z_q[2][t - 3] - z_q[1][t - 3];
-      c_i = z_i[0][t - 3] + z_i[3][t - 3];
-      c_q = z_q[0][t - 3] + z_q[3][t - 3];
-      d_i = z_i[3][t - 3] - z_i[0][t - 3];
-      d_q = z_q[3][t - 3] - z_q[0][t - 3];
-    end else begin
-      {a_i, a_q, b_i, b_q, c_i, c_q, d_i, d_q} = '0;
+    for (int k = 0; k < 4; k++) begin
+      lane_i[k] = (t >= 3) ? z_i[k][t - 3] : 0;
+      lane_q[k] = (t >= 3) ? z_q[k][t - 3] : 0;
     end
-    v_i[0][t] = 512 * (c_i + a_i);
-    v_q[0][t] = 512 * (c_q + a_q);
-    v_i[1][t] = -512 * d_q + 362 * (a_i - b_q);
-    v_q[1][t] = 512 * d_i + 362 * (a_q + b_i);
-    v_i[2][t] = 512 * (-c_i - b_q);
-    v_q[2][t] = 512 * (-c_q + b_i);
-    v_i[3][t] = 512 * d_q + 362 * (-a_i - b_q);
-    v_q[3][t] = -512 * d_i + 362 * (-a_q + b_i);
-    v_i[4][t] = 512 * (c_i - a_i);
-    v_q[4][t] = 512 * (c_q - a_q);
-    v_i[5][t] = -512 * d_q - 362 * (a_i - b_q);
-    v_q[5][t] = 512 * d_i - 362 * (a_q + b_i);
-    v_i[6][t] = 512 * (-c_i + b_q);
-    v_q[6][t] = 512 * (-c_q - b_i);
-    v_i[7][t] = 512 * d_q + 362 * (a_i + b_q);
-    v_q[7][t] = -512 * d_i + 362 * (a_q - b_i);
+    idft(lane_i, lane_q, idft_i, idft_q);
+    for (int p = 0; p < 8; p++) begin
+      v_i[p][t] = idft_i[p];
+      v_q[p][t] = idft_q[p];
+    end
 
-    // polyphase branches
+    // polyphase branches and clamp status
     word_i = 0;
     word_q = 0;
-    if (!core_reset(t - 1)) begin
-      for (int p = 0; p < 8; p++) begin
-        y_i = 0;
-        y_q = 0;
-        for (int m = 0; m < 4; m++) begin
-          if (t - 4 - m >= 0) begin
-            y_i += longint'(G[p + 8 * m]) * longint'(v_i[p][t - 4 - m]);
-            y_q += longint'(G[p + 8 * m]) * longint'(v_q[p][t - 4 - m]);
-          end
+    limited = 0;
+    for (int p = 0; p < 8; p++) begin
+      y_i = 0;
+      y_q = 0;
+      for (int m = 0; m < 4; m++) begin
+        if (t - 4 - m >= 0) begin
+          y_i += longint'(G[p + 8 * m]) * longint'(v_i[p][t - 4 - m]);
+          y_q += longint'(G[p + 8 * m]) * longint'(v_q[p][t - 4 - m]);
         end
-        word_i[8 * p +: 8] = dac_code(y_i);
-        word_q[8 * p +: 8] = dac_code(y_q);
       end
+      rounded_code[t][p] = round_bits(y_i, 19);
+      rounded_code[t][8 + p] = round_bits(y_q, 19);
+      limited |= outside_codes(rounded_code[t][p]) || outside_codes(rounded_code[t][8 + p]);
+      word_i[8 * p +: 8] = dac_code(y_i);
+      word_q[8 * p +: 8] = dac_code(y_q);
+    end
+    if (core_reset(t - 1)) begin
+      word_i = 0;
+      word_q = 0;
     end
     expected_i[t] = word_i;
     expected_q[t] = word_q;
+    limit_history[t] = limited;
+    if (core_reset(t - 1)) clip_history[t] = 0;
+    else if (limit_history[t - 1]) clip_history[t] = 1;
+    else if (clears_clip(t)) clip_history[t] = 0;
+    else clip_history[t] = clip_history[t - 1];
 
     // dac_valid
     valid = (t >= LATENCY) && valid_history[t - LATENCY];
@@ -482,11 +577,43 @@ module cdpc_tb;
       switch_at[s] = index;
   endtask
 
+  // Switch cycle of an access accepted at a known reg_clk edge that did not wait on the core reset, else NO_SWITCH.
+  function automatic int known_switch(input int index);
+    int s;
+    if (access_state[index] != ACCESS_DONE || access_waited[index]) return NO_SWITCH;
+    if (access_accept_low[index] != access_accept_high[index]) return NO_SWITCH;
+    s = clk_at_reg[access_accept_low[index]] + 3;
+    if (core_reset(s - 1) || s >= access_end[index]) return NO_SWITCH;
+    return s;
+  endfunction
+
+  // CLIP changes without a write, so a read of it is held to the cycle before its switch where that is known.
+  // A read that waited on the core reset runs after it and sees none of the cycles before.
+  function automatic int first_read_cycle(input int index);
+    int first;
+    first = access_start[index];
+    if (access_address[index] == CLIP_ADDRESS && access_waited[index])
+      for (int c = access_start[index]; c < access_end[index]; c++)
+        if (c >= 0 && core_reset(c)) first = c + 1;
+    return first;
+  endfunction
+
   function automatic bit read_matches(input int index);
-    for (int c = access_start[index]; c < access_end[index]; c++)
+    int s;
+    if (access_address[index] == CLIP_ADDRESS) begin
+      s = known_switch(index);
+      if (s != NO_SWITCH) return register_value(CLIP_ADDRESS, s - 1) == access_rdata[index];
+    end
+    for (int c = first_read_cycle(index); c < access_end[index]; c++)
       if (c >= 0 && !core_reset(c) && register_value(access_address[index], c) == access_rdata[index])
         return 1;
     return 0;
+  endfunction
+
+  function automatic bit [31:0] read_expected(input int index);
+    int s;
+    s = (access_address[index] == CLIP_ADDRESS) ? known_switch(index) : NO_SWITCH;
+    return register_value(access_address[index], (s != NO_SWITCH) ? s - 1 : access_end[index] - 1);
   endfunction
 
   function automatic int next_write(input int index);
@@ -555,6 +682,7 @@ module cdpc_tb;
 
   function automatic int switch_kind(input bit [5:0] address);
     if (address == ENABLE_ADDRESS) return SWITCH_ENABLE;
+    if (address == CLIP_ADDRESS) return SWITCH_CLIP;
     return (address[2:0] == 0) ? SWITCH_DELAY : SWITCH_TAP;
   endfunction
 
@@ -564,6 +692,7 @@ module cdpc_tb;
     case (switch_kind(address))
       SWITCH_ENABLE: return "ENABLE";
       SWITCH_DELAY: return $sformatf("DELAY_%0d", lane);
+      SWITCH_CLIP: return "CLIP";
       default: return $sformatf("TAP_%0d_%0d", lane, int'(address[2:0]) - 1);
     endcase
   endfunction
@@ -583,6 +712,7 @@ module cdpc_tb;
     int offset;
     for (int t = s - 2; t <= limit; t++)
       if (core_reset(t)) return 0;
+    if (access_address[index] == CLIP_ADDRESS) return 0;
     if (access_address[index] == ENABLE_ADDRESS) return config_enable[s] != config_enable[s - 1];
     lane = int'(access_address[index][5:3]) - 1;
     offset = int'(access_address[index][2:0]);
@@ -683,8 +813,82 @@ module cdpc_tb;
         fail($sformatf("write %02h <= %08h: none of %0d switch cycles in %0d..%0d explains the outputs and reads (best %0d fails at %0d)",
           access_address[index], access_data[index], count, access_start[index] + 1, access_end[index], best_switch, best_failed));
     end
+    if (kind == SWITCH_CLIP && found) begin
+      s = known_switch(index);
+      if (access_waited[index] || (s != NO_SWITCH && access_switch[index] == s && core_reset(s - 2)))
+        clip_after_reset++;
+    end
     access_final[index] = 1;
     writes_unresolved--;
+  endtask
+
+  // CLIP CHECK COUNTS
+  function automatic bit in_register_reset(input int t);
+    for (int n = 0; n < register_resets; n++)
+      if (t >= register_reset_from[n] && t <= register_reset_to[n]) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit register_reset_between(input int from, input int to);
+    for (int n = 0; n < register_resets; n++)
+      if (register_reset_from[n] > from && register_reset_to[n] < to) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit register_reset_overlaps(input int from, input int to);
+    for (int n = 0; n < register_resets; n++)
+      if (register_reset_from[n] <= to && register_reset_to[n] >= from) return 1;
+    return 0;
+  endfunction
+
+  // Counts what a checked CLIP read showed, from the event that gave CLIP its value in the cycle that the read sees.
+  task automatic count_read(input int index);
+    int s;
+    int t;
+    int rise;
+    int first;
+    if (access_address[index] == ID_ADDRESS) id_reads++;
+    if (access_address[index] >= 3 && access_address[index] <= 7) unused_reads++;
+    if (access_address[index] != CLIP_ADDRESS) return;
+    clip_reads_one += access_rdata[index][0];
+    s = known_switch(index);
+    if (s != NO_SWITCH) begin
+      clip_reads_exact++;
+      if (limit_history[s - 1] && !clip_history[s - 1]) clip_set_early++;
+    end else begin
+      clip_reads_window++;
+      if (!access_waited[index] || first_read_cycle(index) == access_start[index]) return;
+      clip_after_reset++;
+      s = first_read_cycle(index) + 1;
+    end
+
+    t = s - 1;
+    while (t > 2 && t > s - LOOK_BACK && !core_reset(t - 1) && !limit_history[t - 1] && !clears_clip(t)) t--;
+    if (core_reset(t - 1)) begin
+      first = t - 1;
+      while (first > 1 && core_reset(first - 1)) first--;
+      if (known_switch(index) != NO_SWITCH && t == s - 1) clip_after_reset++;
+      if (clip_history[first]) clip_core_reset++;
+      if (limit_history[first - 1]) clip_limit_before_reset++;
+      if (register_reset_overlaps(first, t)) clip_both_resets++;
+    end else if (limit_history[t - 1]) begin
+      if (t == s - 1 && !clip_history[s - 2]) clip_set_due++;
+      if (t < s - 1) clip_held++;
+      if (clears_clip(t)) clip_set_wins++;
+      rise = t;
+      while (rise > 2 && rise > s - LOOK_BACK && clip_history[rise - 1]) rise--;
+      if (in_register_reset(rise - 1)) clip_set_in_register_reset++;
+      if (register_reset_between(rise, s - 1)) clip_register_reset++;
+      for (int j = 0; j < index; j++)
+        if (!access_counted[j] && access_we[j] && access_address[j] == CLIP_ADDRESS && !access_data[j][0]
+            && known_switch(j) > t && known_switch(j) < s) begin
+          access_counted[j] = 1;
+          clip_low_writes++;
+        end
+    end else if (clears_clip(t) && clip_history[t - 1]) begin
+      clip_cleared++;
+      if (limit_history[t - 2]) clip_clear_told++;
+    end
   endtask
 
   // CHECKER
@@ -716,6 +920,13 @@ module cdpc_tb;
       reference_cycle(check_next);
       if (judged(check_next) && !outputs_match(check_next))
         report_mismatch(check_next);
+      if (vector_flag_known[check_next]) begin
+        vector_flags_checked++;
+        vector_flags_limited += limit_history[check_next];
+        if (vector_flag[check_next] != limit_history[check_next])
+          fail($sformatf("clamp flag %0d of the vector line in cycle %0d, the equations give L = %0d",
+            vector_flag[check_next], check_next, limit_history[check_next]));
+      end
       check_next++;
     end
 
@@ -731,9 +942,11 @@ module cdpc_tb;
       if (access_state[j] == ACCESS_DONE) begin
         if (config_done < access_end[j] - 1) break;
         if (!read_matches(j))
-          fail($sformatf("read %02h returned %08h, expected %08h (configuration in cycles %0d..%0d)",
-            access_address[j], access_rdata[j], register_value(access_address[j], access_end[j] - 1),
-            access_start[j], access_end[j] - 1));
+          fail($sformatf("read %02h returned %08h, expected %08h (configuration in cycles %0d..%0d%s)",
+            access_address[j], access_rdata[j], read_expected(j), access_start[j], access_end[j] - 1,
+            (access_address[j] == CLIP_ADDRESS && known_switch(j) != NO_SWITCH)
+            ? $sformatf(", switch cycle %0d", known_switch(j)) : ""));
+        count_read(j);
       end
       access_final[j] = 1;
       read_index++;
@@ -776,6 +989,7 @@ module cdpc_tb;
           DATA_CORNER: sample = sample_word($urandom_range(1) ? 127 : -128, $urandom_range(1) ? 127 : -128);
           DATA_FIXED: sample = fixed_sample[k];
           DATA_IMPULSE: sample = (cycle == impulse_at[k]) ? sample_word(127, 0) : 16'h0000;
+          DATA_BURST: sample = (cycle >= burst_from && cycle < burst_to) ? fixed_sample[k] : 16'h0000;
           default: sample = 0;
         endcase
 
@@ -793,6 +1007,9 @@ module cdpc_tb;
     int line;
     line = cycle - vector_base;
     if (vector_base < 0 || line < 0 || line >= vector_count) return;
+    vector_flag_known[cycle] = 1;
+    vector_flag[cycle] = vector_limit[line];
+    vector_lines_played++;
     if (dac_valid !== vector_dac_valid[line] || dac_i !== vector_dac_i[line] || dac_q !== vector_dac_q[line]) begin
       mismatches++;
       if (mismatches <= SHOWN_MISMATCHES) begin
@@ -990,6 +1207,9 @@ module cdpc_tb;
     access_address[index] = address;
     access_data[index] = data;
     access_kind[index] = !we ? KIND_READ : (writable(address) ? KIND_WRITE : KIND_NOP);
+
+    // a CLIP write with bit 0 low changes nothing
+    if (we && address == CLIP_ADDRESS && !data[0]) access_kind[index] = KIND_NOP;
     access_state[index] = ACCESS_OPEN;
     access_start[index] = -1;
     access_end[index] = -1;
@@ -1001,6 +1221,7 @@ module cdpc_tb;
     access_hold[index] = hold;
     access_waited[index] = 0;
     access_told_apart[index] = 0;
+    access_counted[index] = 0;
     if (access_kind[index] == KIND_WRITE) writes_unresolved++;
     csr_req = 1;
     csr_we = we;
@@ -1098,12 +1319,20 @@ module cdpc_tb;
 
   // Holds reg_rst_n low for exactly length reg_clk edges; the requester drops its request.
   task automatic register_reset_pulse(input int length);
+    int number;
     reg_rst_n = 0;
     register_fall_clk = cycle;
     csr_req = 0;
     chain_open = 0;
+    number = register_resets;
+    if (number < 64) begin
+      register_reset_from[number] = cycle;
+      register_reset_to[number] = HISTORY;
+      register_resets++;
+    end
     repeat (length) @(reg_tick);
     reg_rst_n = 1;
+    if (number < 64) register_reset_to[number] = cycle + 1;
   endtask
 
   // STIMULUS HELPERS
@@ -1192,6 +1421,7 @@ module cdpc_tb;
     bit [31:0] out_flag;
     bit [63:0] out_word_i;
     bit [63:0] out_word_q;
+    bit [31:0] limit_flag;
     string line;
     string title;
     vector_count = 0;
@@ -1214,8 +1444,9 @@ module cdpc_tb;
         continue;
       end
       if (line.len() <= 1) continue;
-      fields = $sscanf(line, "%h %h %h %h %h %h", valid, word_i, word_q, out_flag, out_word_i, out_word_q);
-      if (fields != 6 || vector_count >= LINES) begin
+      fields = $sscanf(line, "%h %h %h %h %h %h %h", valid, word_i, word_q, out_flag, out_word_i, out_word_q,
+        limit_flag);
+      if (fields != 7 || limit_flag > 1 || vector_count >= LINES) begin
         fail($sformatf("%s: unparsed line %0d: %s", path, vector_count, line));
         break;
       end
@@ -1225,6 +1456,7 @@ module cdpc_tb;
       vector_dac_valid[vector_count] = out_flag[0];
       vector_dac_i[vector_count] = out_word_i;
       vector_dac_q[vector_count] = out_word_q;
+      vector_limit[vector_count] = limit_flag[0];
       vector_count++;
     end
     $fclose(file);
@@ -1312,6 +1544,9 @@ module cdpc_tb;
     window_start = cycle + LATENCY;
     wait_clk(FULL_SCALE_CYCLES);
     count_limits(window_start, cycle);
+    read_clip();
+    clear_clip();
+    read_clip();
   endtask
 
   // Corner taps on random samples take the branch sums past both limits, so that the clamp acts in this run too.
@@ -1333,18 +1568,22 @@ module cdpc_tb;
 
   task automatic run_vectors();
     play_vectors("workload");
+    read_clip();
     @(tick);
     core_reset_pulse(32);
     wait_clk(4);
     play_vectors("extremes");
+    read_clip();
     @(tick);
     core_reset_pulse(32);
     wait_clk(4);
     play_vectors("rounding");
+    read_clip();
     @(tick);
     core_reset_pulse(32);
     wait_clk(4);
     play_vectors("boundary");
+    read_clip();
   endtask
 
   task automatic run_idle();
@@ -1369,6 +1608,7 @@ module cdpc_tb;
         fail($sformatf("DAC samples nonzero in idle at cycle %0d", t));
         break;
       end
+    read_clip();
 
     // re-enable
     valid_percent = 90;
@@ -1407,6 +1647,7 @@ module cdpc_tb;
     csr_write(ENABLE_ADDRESS, 0);
     wait_settled();
     wait_clk(60);
+    read_clip();
   endtask
 
   task automatic run_delays();
@@ -1440,6 +1681,7 @@ module cdpc_tb;
       wait_clk(10);
     end
     wait_clk(560);
+    read_clip();
   endtask
 
   task automatic run_registers();
@@ -1495,6 +1737,7 @@ module cdpc_tb;
       csr_write_unsettled(6'(delay_address(k)), $urandom_range(30), 0);
     csr_write(ENABLE_ADDRESS, 32'hF);
     wait_clk(150);
+    read_clip();
   endtask
 
   function automatic int clk_edges_before(input int r);
@@ -1610,6 +1853,7 @@ module cdpc_tb;
       if (!started) fail($sformatf("ENABLE: none of %0d restarts of lane %0d told its switch cycle apart", TELL_APART_TRIES, k));
     end
     wait_clk(60);
+    read_clip();
   endtask
 
   task automatic run_core_reset();
@@ -1627,9 +1871,11 @@ module cdpc_tb;
     wait_clk($urandom_range(100, 300));
 
     // rst_n alone in mid-traffic
+    read_clip();
     @(tick);
     core_reset_pulse(32);
     wait_clk(3);
+    read_clip();
     csr_write(ENABLE_ADDRESS, 32'hF);
     wait_clk(60);
 
@@ -1682,6 +1928,7 @@ module cdpc_tb;
     program_lanes(delays, 48);
     csr_write(ENABLE_ADDRESS, 32'hF);
     wait_clk(200);
+    read_clip();
   endtask
 
   // A write in flight at the register reset must read back whole or not at all.
@@ -1729,6 +1976,7 @@ module cdpc_tb;
       csr_read_check(6'(tap_address(k, 0)));
     end
     csr_read_check(ENABLE_ADDRESS);
+    csr_read_check(CLIP_ADDRESS);
 
     // reg_rst_n in each access phase
     for (int write = 1; write >= 0; write--)
@@ -1816,6 +2064,7 @@ module cdpc_tb;
 
     // ready after both
     read_id();
+    read_clip();
     csr_read(address, data);
     csr_read_check(ENABLE_ADDRESS);
     random_delays(delays, 60);
@@ -1833,12 +2082,16 @@ module cdpc_tb;
 
   task automatic extreme_segment(input int tap_pattern, input int data_pattern, input int length);
     csr_write(ENABLE_ADDRESS, 0);
+    wait_settled();
+    wait_clk(30);
+    clear_clip();
     program_corner_taps(tap_pattern);
     for (int k = 0; k < 4; k++)
       fixed_sample[k] = corner((data_pattern < 0) ? $urandom_range(3) : data_pattern);
     data_mode = (data_pattern == -2) ? DATA_CORNER : DATA_FIXED;
     csr_write(ENABLE_ADDRESS, 32'hF);
     wait_clk(length);
+    read_clip();
     data_mode = DATA_CORNER;
   endtask
 
@@ -1945,20 +2198,588 @@ module cdpc_tb;
 
     // normal operation
     read_id();
+    read_clip();
     random_delays(delays, 60);
     program_lanes(delays, 48);
     csr_write(ENABLE_ADDRESS, 32'hF);
     wait_clk(200);
   endtask
 
+  // CLAMP STATUS
+  localparam real PI = 3.141592653589793;
+  localparam bit [15:0] BEAM_TAP = 16'h007F;
+
+  bit single_high [16];                    // codes that set CLIP alone, over +127 and under -127
+  bit single_low [16];
+  int boundary_sets = 0;                   // rounded -128 or +128 alone
+  int boundary_holds = 0;                  // -127 or +127 alone, CLIP stays 0
+  int burst_steps = BURST_LENGTH + 12;     // a variable, so that Verilator keeps the loop over it rolled
+  int planned_bursts = 0;
+  int planned_code [64];
+  int planned_sign [64];
+  int planned_value [64];
+
+  task automatic read_clip();
+    wait_port_idle();
+    csr_read_check(CLIP_ADDRESS);
+  endtask
+
+  task automatic clear_clip();
+    csr_write(CLIP_ADDRESS, {31'($urandom), 1'b1});
+  endtask
+
+  task automatic wait_reference(input int t);
+    int guard;
+    guard = 0;
+    while (check_next <= t && guard < 4000) begin
+      @(tick);
+      guard++;
+    end
+    if (check_next <= t) fail($sformatf("reference stopped before cycle %0d", t));
+  endtask
+
+  // Samples that line up the four lanes on one IDFT output: code is the I (0 to 7) or Q (8 to 15) part of sample
+  // code % 8, and the sign of amplitude gives the direction.
+  function automatic bit [15:0] beam_sample(input int lane, input int code, input real amplitude);
+    int bin;
+    real angle;
+    bin = (lane < 2) ? lane - 2 : lane - 1;
+    angle = ((code >= 8) ? PI / 2.0 : 0.0) - 2.0 * PI * real'(bin * (code % 8)) / 8.0;
+    return sample_word(int'(amplitude * $cos(angle)), int'(amplitude * $sin(angle)));
+  endfunction
+
+  // Extremes of every rounded branch sum for a burst into a bank at rest, with taps 0 and 1 at BEAM_TAP, the other
+  // taps zero and one delay on every lane.
+  function automatic void burst_codes(input bit [15:0] samples [4], output int highest [16], output int lowest [16]);
+    int lane_i [4];
+    int lane_q [4];
+    int idft_i [8];
+    int idft_q [8];
+    int past_i [4][8];
+    int past_q [4][8];
+    int sum_i;
+    int sum_q;
+    int rounded;
+    longint y_i;
+    longint y_q;
+    int steps;
+    steps = burst_steps;
+    for (int code = 0; code < 16; code++) begin
+      highest[code] = 0;
+      lowest[code] = 0;
+    end
+    for (int m = 0; m < 4; m++)
+      for (int p = 0; p < 8; p++) begin
+        past_i[m][p] = 0;
+        past_q[m][p] = 0;
+      end
+    for (int n = 0; n < steps; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        sum_i = 0;
+        sum_q = 0;
+        for (int j = 0; j < 2; j++)
+          if (n - j >= 0 && n - j < BURST_LENGTH) begin
+            sum_i += low_byte(BEAM_TAP) * low_byte(samples[k]);
+            sum_q += low_byte(BEAM_TAP) * high_byte(samples[k]);
+          end
+        lane_i[k] = saturate(round_bits(sum_i, 8), 10);
+        lane_q[k] = saturate(round_bits(sum_q, 8), 10);
+      end
+      idft(lane_i, lane_q, idft_i, idft_q);
+      for (int m = 3; m > 0; m--)
+        for (int p = 0; p < 8; p++) begin
+          past_i[m][p] = past_i[m - 1][p];
+          past_q[m][p] = past_q[m - 1][p];
+        end
+      for (int p = 0; p < 8; p++) begin
+        past_i[0][p] = idft_i[p];
+        past_q[0][p] = idft_q[p];
+        y_i = 0;
+        y_q = 0;
+        for (int m = 0; m < 4; m++) begin
+          y_i += longint'(G[p + 8 * m]) * longint'(past_i[m][p]);
+          y_q += longint'(G[p + 8 * m]) * longint'(past_q[m][p]);
+        end
+        rounded = round_bits(y_i, 19);
+        highest[p] = maximum(highest[p], rounded);
+        lowest[p] = minimum(lowest[p], rounded);
+        rounded = round_bits(y_q, 19);
+        highest[8 + p] = maximum(highest[8 + p], rounded);
+        lowest[8 + p] = minimum(lowest[8 + p], rounded);
+      end
+    end
+  endfunction
+
+  // A burst that takes one code past the limit (value 0) or exactly to value, with every other code inside the range.
+  function automatic void find_burst(input int code, input int sign, input int value, output bit [15:0] samples [4],
+                                    output bit found);
+    int highest [16];
+    int lowest [16];
+    int peak;
+    found = 0;
+
+    // the lanes grow in turn, a quarter at a time, so that the target moves by about half a code per step
+    for (int step = 0; step < 1200 && !found; step++) begin
+      for (int k = 0; k < 4; k++)
+        samples[k] = beam_sample(k, code, sign * (45.0 + 0.25 * real'((step + 3 - k) / 4)));
+      burst_codes(samples, highest, lowest);
+      peak = (sign > 0) ? highest[code] : lowest[code];
+      found = (value == 0) ? (peak > DAC_LIMIT + 8 || peak < -DAC_LIMIT - 8) : peak == value;
+      if (outside_codes((sign > 0) ? lowest[code] : highest[code])) found = 0;
+      for (int other = 0; other < 16; other++)
+        if (other != code && (outside_codes(highest[other]) || outside_codes(lowest[other]))) found = 0;
+    end
+  endfunction
+
+  task automatic setup_beam();
+    csr_write(ENABLE_ADDRESS, 0);
+    wait_settled();
+    for (int k = 0; k < 4; k++) begin
+      csr_write_unsettled(6'(delay_address(k)), 0, 1);
+      for (int j = 0; j < taps; j++)
+        csr_write_unsettled(6'(tap_address(k, j)), {16'($urandom), (j < 2) ? BEAM_TAP : 16'h0000}, k < 3 || j < taps - 1);
+    end
+    data_mode = DATA_BURST;
+    valid_percent = 100;
+    burst_from = 0;
+    burst_to = 0;
+    csr_write(ENABLE_ADDRESS, 32'hF);
+    wait_settled();
+    wait_clk(40);
+  endtask
+
+  task automatic start_burst(input bit [15:0] samples [4]);
+    fixed_sample = samples;
+    data_mode = DATA_BURST;
+    @(tick);
+    burst_from = cycle + 2;
+    burst_to = burst_from + BURST_LENGTH;
+  endtask
+
+  // One code alone past the limit or at a boundary value, from CLIP cleared, then a read.
+  task automatic clip_burst(input int code, input int sign, input int value);
+    bit [15:0] samples [4];
+    bit found;
+    bit alone;
+    int highest [16];
+    int lowest [16];
+    int from;
+    int high;
+    int low;
+    string name;
+    name = $sformatf("%s of sample %0d", (code < 8) ? "I" : "Q", code % 8);
+    find_burst(code, sign, value, samples, found);
+    if (!found) begin
+      fail($sformatf("no burst takes %s alone to %0d", name, (value == 0) ? sign * 128 : value));
+      return;
+    end
+    burst_codes(samples, highest, lowest);
+    clear_clip();
+    wait_settled();
+    start_burst(samples);
+    from = burst_from;
+    wait_clk(BURST_LENGTH + BURST_TAIL);
+    read_clip();
+
+    // the reference must show the planned codes, and no other limited code
+    wait_reference(from + BURST_LENGTH + BURST_TAIL);
+    alone = 1;
+    for (int c = 0; c < 16; c++) begin
+      high = 0;
+      low = 0;
+      for (int t = from; t < from + BURST_LENGTH + BURST_TAIL; t++) begin
+        high = maximum(high, rounded_code[t][c]);
+        low = minimum(low, rounded_code[t][c]);
+      end
+      if (high != highest[c] || low != lowest[c]) begin
+        fail($sformatf("burst for %s: code %0d reaches %0d..%0d in the reference, %0d..%0d planned", name, c, low,
+          high, lowest[c], highest[c]));
+        alone = 0;
+      end
+    end
+    if (!alone) return;
+    if (value == 0 && sign > 0) single_high[code] = 1;
+    if (value == 0 && sign < 0) single_low[code] = 1;
+    if (outside_codes(value)) boundary_sets++;
+    else if (value != 0) boundary_holds++;
+  endtask
+
+  task automatic plan_burst(input int code, input int sign, input int value);
+    planned_code[planned_bursts] = code;
+    planned_sign[planned_bursts] = sign;
+    planned_value[planned_bursts] = value;
+    planned_bursts++;
+  endtask
+
+  // First and last limited codes of the present burst samples, from the reference.
+  task automatic measure_burst();
+    int first;
+    int last;
+    start_burst(fixed_sample);
+    wait_reference(burst_to + BURST_TAIL);
+    first = -1;
+    last = -1;
+    for (int t = burst_from; t < burst_to + BURST_TAIL; t++)
+      if (limit_history[t]) begin
+        if (first < 0) first = t;
+        last = t;
+      end
+    if (first < 0) begin
+      fail("burst limits no code");
+      return;
+    end
+    for (int t = first; t <= last; t++)
+      if (!limit_history[t]) fail($sformatf("burst leaves a gap in its limited codes at cycle %0d", t));
+    burst_first_offset = first - burst_from;
+    burst_last_offset = last - burst_to;
+    $display("burst of %0d cycles limits codes from %0d cycles after its start to %0d after its end", BURST_LENGTH,
+      burst_first_offset, burst_last_offset);
+  endtask
+
+  // An access to CLIP whose switch cycle s is known ahead, with a burst placed so that its first (or last) limited
+  // code falls in cycle s + offset.
+  task automatic clip_aligned(input bit write, input bit to_last, input int offset);
+    int lead;
+    int edge_number;
+    int predicted;
+    int index;
+    wait_settled();
+    wait_port_idle();
+    @(reg_tick);
+    lead = 12;
+    edge_number = reg_cycle + 2 + lead;
+    predicted = clk_edges_before(edge_number) + 3;
+    if (to_last) begin
+      burst_to = predicted + offset - burst_last_offset;
+      burst_from = burst_to - BURST_LENGTH;
+    end else begin
+      burst_from = predicted + offset - burst_first_offset;
+      burst_to = burst_from + BURST_LENGTH;
+    end
+    if (burst_from <= cycle + 1) fail("burst planned too late for the access");
+    wait_reg(lead);
+    csr_access(write, CLIP_ADDRESS, write ? {31'($urandom), 1'b1} : 32'd0, 0, index);
+    if (access_first_edge[index] != edge_number || clk_at_reg[edge_number] + 3 != predicted)
+      $display("NOTE: CLIP %s accepted at edge %0d, planned %0d", write ? "write" : "read", access_first_edge[index],
+        edge_number);
+  endtask
+
+  task automatic start_clamping();
+    wait_settled();
+    for (int k = 0; k < 4; k++)
+      csr_write_unsettled(6'(tap_address(k, 0)), {16'($urandom), random_tap(0)}, k < 3);
+    data_mode = DATA_CORNER;
+    valid_percent = 100;
+    csr_write(ENABLE_ADDRESS, 32'hF);
+  endtask
+
+  task automatic quiet_traffic();
+    int longest;
+    longest = 0;
+    for (int k = 0; k < 4; k++)
+      longest = maximum(longest, int'(config_delay[k][config_done]));
+    data_mode = DATA_ZERO;
+    wait_clk(BURST_TAIL + longest);
+  endtask
+
+  task automatic run_clip();
+    int delays [4];
+    int index;
+    int from;
+    int limited;
+    int assert_cycle;
+    int target;
+    int planned;
+    int order;
+    bit [15:0] samples [4];
+    bit found;
+
+    // reset value, unused addresses and ID
+    data_mode = DATA_RANDOM;
+    valid_percent = 90;
+    read_clip();
+    for (int a = 3; a < 8; a++)
+      csr_access(1, 6'(a), $urandom, a < 7, index);
+    csr_access(1, ID_ADDRESS, $urandom, 0, index);
+    for (int a = 7; a >= 0; a--)
+      csr_access(0, 6'(a), 0, a > 0, index);
+    wait_reg(3);
+
+    // traffic inside the code range
+    random_delays(delays, 40);
+    program_lanes(delays, 16);
+    csr_write(ENABLE_ADDRESS, 32'hF);
+    wait_settled();
+    from = cycle;
+    for (int n = 0; n < 4; n++) begin
+      wait_clk($urandom_range(50, 150));
+      read_clip();
+    end
+    wait_reference(cycle - 1);
+    limited = 0;
+    for (int t = from; t < cycle - 1; t++)
+      limited += limit_history[t];
+    $display("random traffic inside the range: %0d cycles, %0d with limited codes", cycle - 1 - from, limited);
+    if (limited != 0) fail("traffic meant to stay inside the code range limited codes");
+
+    // full-scale traffic sets CLIP, and neither writes with bit 0 low nor clears that meet limited codes take it down
+    csr_write(ENABLE_ADDRESS, 0);
+    program_corner_taps(-1);
+    data_mode = DATA_CORNER;
+    valid_percent = 100;
+    csr_write(ENABLE_ADDRESS, 32'hF);
+    wait_clk(60);
+    read_clip();
+    csr_write(CLIP_ADDRESS, {31'($urandom), 1'b0});
+    csr_write(CLIP_ADDRESS, 32'hFFFF_FFFE);
+    read_clip();
+    clear_clip();
+    read_clip();
+    quiet_traffic();
+    csr_write(CLIP_ADDRESS, 32'h0000_0000);
+    read_clip();
+    clear_clip();
+    read_clip();
+    read_clip();
+
+    // writes elsewhere with bit 0 set leave a set CLIP, and no other address reads it
+    data_mode = DATA_CORNER;
+    wait_clk(60);
+    quiet_traffic();
+    csr_write(ENABLE_ADDRESS, 32'hF);
+    csr_write(6'(tap_address(0, taps - 1)), 32'hFFFF_FFFF);
+    csr_write(CLIP_ADDRESS, 32'hFFFF_FFFE);
+    csr_write(CLIP_ADDRESS, {31'($urandom), 1'b0});
+    for (int a = 3; a < 8; a++)
+      csr_access(1, 6'(a), 32'hFFFF_FFFF, a < 7, index);
+    csr_access(1, ID_ADDRESS, 32'hFFFF_FFFF, 0, index);
+    wait_reg(3);
+    for (int a = 0; a < 64; a++)
+      csr_access(0, 6'(a), 0, a < 63, index);
+    wait_reg(3);
+    read_clip();
+    clear_clip();
+
+    // each code alone, both ways, then rounded sums at the boundary
+    setup_beam();
+    planned_bursts = 0;
+    for (int code = 0; code < 16; code++) begin
+      plan_burst(code, 1, 0);
+      plan_burst(code, -1, 0);
+    end
+    for (int p = 0; p < 8; p++) begin
+      plan_burst(p + 8 * (p % 2), 1, DAC_LIMIT + 1);
+      plan_burst(p + 8 * ((p + 1) % 2), -1, -DAC_LIMIT - 1);
+      if (p % 2 == 0) begin
+        plan_burst(p + 8 * ((p / 2) % 2), 1, DAC_LIMIT);
+        plan_burst(p + 1 + 8 * ((p / 2) % 2), -1, -DAC_LIMIT);
+      end
+    end
+
+    // The bursts are played from one call, because Verilator copies clip_burst and find_burst into every caller.
+    for (int n = 0; n < planned_bursts; n++)
+      clip_burst(planned_code[n], planned_sign[n], planned_value[n]);
+
+    // set and clear at their exact cycles, for three burst shapes
+    for (int round = 0; round < 3; round++) begin
+      find_burst((round == 0) ? 2 : (round == 1) ? 13 : 7, (round == 1) ? -1 : 1, 0, samples, found);
+      fixed_sample = samples;
+      measure_burst();
+      for (int offset = -3; offset <= 0; offset++) begin
+        clear_clip();
+        clip_aligned(0, 0, offset);
+        read_clip();
+      end
+      for (int offset = -3; offset <= 0; offset++) begin
+        clip_aligned(1, 1, offset);
+        read_clip();
+      end
+    end
+
+    // idle keeps CLIP either way
+    start_burst(fixed_sample);
+    wait_clk(BURST_LENGTH + BURST_TAIL);
+    csr_write(ENABLE_ADDRESS, 0);
+    data_mode = DATA_RANDOM;
+    valid_percent = 50;
+    wait_settled();
+    wait_clk(200);
+    read_clip();
+    clear_clip();
+    wait_clk(200);
+    read_clip();
+
+    // a limited code in the cycle before R
+    setup_beam();
+    clear_clip();
+    wait_settled();
+    @(tick);
+    planned = cycle + 60;
+    burst_to = planned + 1 - burst_last_offset;
+    burst_from = burst_to - BURST_LENGTH;
+    while (cycle < planned) @(tick);
+    core_reset_pulse(32);
+    wait_clk(3);
+    read_clip();
+
+    // rst_n in full-scale traffic, then the core sets CLIP again
+    start_clamping();
+    wait_clk(60);
+    read_clip();
+    @(tick);
+    core_reset_pulse(32);
+    wait_clk(3);
+    read_clip();
+    start_clamping();
+    wait_clk(60);
+    read_clip();
+
+    // accesses as R ends, the issue edge stepped through one reg_clk period
+    for (int offset = 0; offset <= reg_clk_cycles + 1; offset++) begin
+      start_clamping();
+      wait_clk(60);
+      @(tick);
+      assert_cycle = cycle;
+      fork core_reset_pulse(32); join_none
+      target = assert_cycle + 34 - offset;
+      while (cycle < target - reg_clk_cycles) @(reg_tick);
+      csr_issue(offset % 2, CLIP_ADDRESS, (offset % 2) ? {31'($urandom), 1'b1} : 32'd0, 0, index);
+      csr_finish(index, 0);
+      read_clip();
+    end
+
+    // reg_rst_n alone keeps CLIP, in full-scale and in quiet traffic
+    start_clamping();
+    wait_clk(60);
+    @(reg_tick);
+    register_reset_pulse(8);
+    wait_reg(3);
+    read_clip();
+    quiet_traffic();
+    @(reg_tick);
+    register_reset_pulse(8);
+    wait_reg(3);
+    read_clip();
+
+    // limited codes that begin while the port is in reset
+    for (int n = 0; n < 2; n++) begin
+      clear_clip();
+      read_clip();
+      @(reg_tick);
+      fork register_reset_pulse(8); join_none
+      wait_reg(1);
+      data_mode = DATA_CORNER;
+      while (!reg_rst_n) @(reg_tick);
+      wait_reg(3);
+      read_clip();
+      quiet_traffic();
+    end
+
+    // access in the first reg_clk cycle after reg_rst_n ends
+    for (int write = 0; write < 2; write++) begin
+      @(reg_tick);
+      register_reset_pulse(8);
+      @(reg_tick);
+      @(reg_tick);
+      csr_issue(write[0], CLIP_ADDRESS, write ? {31'($urandom), 1'b1} : 32'd0, 0, index);
+      csr_finish(index, 0);
+      if (access_state[index] != ACCESS_DONE) fail("CLIP access after the register reset not completed");
+      read_clip();
+      data_mode = DATA_CORNER;
+      wait_clk(60);
+      quiet_traffic();
+      read_clip();
+    end
+
+    // clearing writes abandoned by reg_rst_n take effect whole or not at all
+    for (int phase = 0; phase <= 8; phase++) begin
+      data_mode = DATA_CORNER;
+      wait_clk(40);
+      quiet_traffic();
+      wait_settled();
+      @(reg_tick);
+      csr_issue(1, CLIP_ADDRESS, {31'($urandom), 1'b1}, 0, index);
+      while (access_first_edge[index] < 0) @(reg_tick);
+      repeat (phase) @(reg_tick);
+      register_reset_pulse(8);
+      if (access_state[index] == ACCESS_OPEN) fail("CLIP write neither acknowledged nor abandoned");
+      wait_reg($urandom_range(2, 4));
+      read_clip();
+    end
+
+    // both resets with CLIP set
+    for (order = 0; order < 3; order++) begin
+      start_clamping();
+      wait_clk(60);
+      read_clip();
+      fork
+        begin
+          @(tick);
+          if (order == 1) wait_clk(12);
+          core_reset_pulse(32);
+        end
+        begin
+          @(reg_tick);
+          if (order == 2) wait_reg(3);
+          register_reset_pulse(8);
+        end
+      join
+      wait_reg(3);
+      read_clip();
+      read_id();
+    end
+
+    // normal operation after the resets
+    random_delays(delays, 60);
+    program_lanes(delays, 16);
+    data_mode = DATA_RANDOM;
+    valid_percent = 90;
+    csr_write(ENABLE_ADDRESS, 32'hF);
+    wait_clk(200);
+    read_clip();
+  endtask
+
+  // Each kind of CLIP check must have been made at least once in the clip run.
+  task automatic check_clip_coverage();
+    int high;
+    int low;
+    high = 0;
+    low = 0;
+    for (int code = 0; code < 16; code++) begin
+      high += single_high[code];
+      low += single_low[code];
+    end
+    $display("CLIP checks: %0d of 16 codes set CLIP alone over +127 and %0d under -127, %0d boundary sums at -128 or +128 set it, %0d at -127 or +127 left it",
+      high, low, boundary_sets, boundary_holds);
+    if (high != 16 || low != 16 || boundary_sets != 16 || boundary_holds != 8)
+      fail("not every code set CLIP alone, or not every boundary sum was checked");
+    if (clip_set_due == 0 || clip_set_early == 0 || clip_held == 0 || clip_cleared == 0 || clip_clear_told == 0
+        || clip_set_wins == 0 || clip_low_writes == 0 || clip_core_reset == 0 || clip_limit_before_reset == 0
+        || clip_both_resets == 0 || clip_register_reset == 0 || clip_set_in_register_reset == 0
+        || clip_after_reset == 0 || unused_reads < 5 || id_reads == 0)
+      fail("the clip run left a kind of CLIP check unmade");
+  endtask
+
   task automatic report_switches();
-    string names [3] = '{"ENABLE", "DELAY", "TAP"};
-    for (int kind = 0; kind < 3; kind++)
+    string names [4] = '{"ENABLE", "DELAY", "TAP", "CLIP"};
+    for (int kind = 0; kind < 4; kind++)
       $display("%s switches: %0d at the due cycle (%0d told apart from one cycle early and late, %0d not told apart, %0d %s",
         names[kind], switch_told_apart[kind] + switch_not_told_apart[kind] + switch_without_effect[kind],
         switch_told_apart[kind], switch_not_told_apart[kind], switch_without_effect[kind],
         $sformatf("without effect at the outputs), %0d among the edges that may have accepted, %0d in the window",
         switch_by_edges[kind], switch_by_window[kind]));
+  endtask
+
+  task automatic report_clip();
+    $display("CLIP checks: %0d reads (%0d at the known switch cycle, %0d in a window, %0d reading 1)",
+      clip_reads_exact + clip_reads_window, clip_reads_exact, clip_reads_window, clip_reads_one);
+    $display("CLIP checks: set cycle %0d at s = c + 2 and %0d at s = c + 1, %0d held, %0d cleared (%0d after a limited code in s - 2), %0d set over a clear, %0d writes with bit 0 low",
+      clip_set_due, clip_set_early, clip_held, clip_cleared, clip_clear_told, clip_set_wins, clip_low_writes);
+    $display("CLIP checks: %0d cleared by rst_n (%0d with a limited code just before R), %0d after both resets, %0d kept through reg_rst_n (%0d set during it), %0d accesses in the first cycle after R",
+      clip_core_reset, clip_limit_before_reset, clip_both_resets, clip_register_reset, clip_set_in_register_reset,
+      clip_after_reset);
+    $display("CLIP checks: %0d reads of 0x03 to 0x07, %0d ID reads, %0d vector clamp flags (%0d limited)",
+      unused_reads, id_reads, vector_flags_checked, vector_flags_limited);
   endtask
 
   task automatic finish_run();
@@ -1968,8 +2789,13 @@ module cdpc_tb;
     check_step(1);
     if (check_next <= cycle) fail($sformatf("outputs checked only up to cycle %0d", check_next - 1));
     if (read_index < access_count) fail("register reads left unchecked");
+    if (vector_flags_checked != vector_lines_played)
+      fail($sformatf("%0d vector lines played, %0d clamp flags checked", vector_lines_played, vector_flags_checked));
     report_switches();
+    report_clip();
+    if (test_name == "clip") check_clip_coverage();
     $display("FIGURE cycles %0d", cycle);
+    $display("simulated time %0.1f ns", $realtime);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
@@ -2016,21 +2842,100 @@ module cdpc_tb;
     valid_percent = 50;
     power_on_reset();
     read_id();
+    read_clip();
     case (test_name)
-      "workload": run_workload();
-      "vectors": run_vectors();
-      "idle": run_idle();
-      "delays": run_delays();
-      "registers": run_registers();
-      "live": run_live();
-      "core_reset": run_core_reset();
-      "reg_reset": run_register_reset();
-      "resets": run_resets();
-      "extremes": run_extremes();
-      "scan_reset": run_scan_reset();
+      "workload": started_run = RUN_WORKLOAD;
+      "vectors": started_run = RUN_VECTORS;
+      "idle": started_run = RUN_IDLE;
+      "delays": started_run = RUN_DELAYS;
+      "registers": started_run = RUN_REGISTERS;
+      "live": started_run = RUN_LIVE;
+      "core_reset": started_run = RUN_CORE_RESET;
+      "reg_reset": started_run = RUN_REGISTER_RESET;
+      "resets": started_run = RUN_RESETS;
+      "extremes": started_run = RUN_EXTREMES;
+      "scan_reset": started_run = RUN_SCAN_RESET;
+      "clip": started_run = RUN_CLIP;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (started_run != RUN_NONE) wait (run_finished);
     finish_run();
+  end
+
+  // RUN PROCESSES
+  // Each run has a process of its own. Verilator copies every task into its caller and splits a process into C++
+  // functions only between its top-level statements, so runs called from one case statement would form a single
+  // function that takes minutes to compile.
+  initial begin
+    wait (started_run == RUN_WORKLOAD);
+    run_workload();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (started_run == RUN_VECTORS);
+    run_vectors();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (started_run == RUN_IDLE);
+    run_idle();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (started_run == RUN_DELAYS);
+    run_delays();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (started_run == RUN_REGISTERS);
+    run_registers();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (started_run == RUN_LIVE);
+    run_live();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (started_run == RUN_CORE_RESET);
+    run_core_reset();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (started_run == RUN_REGISTER_RESET);
+    run_register_reset();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (started_run == RUN_RESETS);
+    run_resets();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (started_run == RUN_EXTREMES);
+    run_extremes();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (started_run == RUN_SCAN_RESET);
+    run_scan_reset();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (started_run == RUN_CLIP);
+    run_clip();
+    run_finished = 1;
   end
 
 endmodule

@@ -12,7 +12,7 @@ module register_port_tb;
 
   localparam bit [5:0] ID_ADDRESS = 6'h00;
   localparam bit [5:0] ENABLE_ADDRESS = 6'h01;
-  localparam bit [23:0] ID_PREFIX = 24'h4344_01;
+  localparam bit [23:0] ID_PREFIX = 24'h4344_02;
 
   // DEVICE UNDER TEST
   logic clk = 0;
