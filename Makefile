@@ -17,7 +17,7 @@ SYNTH_ODB = $(FLOW_DIR)/results/asap7/cdpc/base/1_synth.odb
 FLOW_TCL = flow/common.tcl flow/settings.tcl
 CONSTRAINTS = constraints/flow.sdc constraints/cdpc.sdc
 
-.PHONY: synth floorplan pdn scan place cts global_route route eco recover final gds spare-picture views signoff FORCE
+.PHONY: synth floorplan pdn scan place cts global_route route eco recover resize final gds spare-picture views signoff FORCE
 FORCE:
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that changes, so that stages rerun on content,
@@ -56,7 +56,8 @@ $(eval $(call stage,global_route,$(FLOW_DIR)/cts.odb $(BACKEND)))
 $(eval $(call stage,route,$(FLOW_DIR)/global_route.odb $(BACKEND)))
 $(eval $(call stage,eco,$(FLOW_DIR)/route.odb $(BACKEND)))
 $(eval $(call stage,recover,$(FLOW_DIR)/eco.odb $(BACKEND)))
-$(eval $(call stage,final,$(FLOW_DIR)/recover.odb $(BACKEND)))
+$(eval $(call stage,resize,$(FLOW_DIR)/recover.odb $(BACKEND)))
+$(eval $(call stage,final,$(FLOW_DIR)/resize.odb $(BACKEND)))
 
 # GDS
 # The kit has no layout for the SRAM, which stays an empty cell. The technology file finds its LEFs from the DEF's folder.

@@ -4,16 +4,26 @@ open_corners $::env(INPUT) $repair_corners
 read_constraints
 set_layers
 
-# SRAM CLOCK PINS
-# The tree builder gives macros a tree of their own, which clocks them well ahead of their registers. Take their clock
-# pins off before the tree and hang them on their lane's register tree after.
-set sram_clocks {}
+# SRAM PORT GATES
+# The tree builder gives macros a tree of their own, which clocks them well ahead of their registers. Each SRAM port
+# has a clock gate of its own, whose output drives only the macro's pin, so the gates come off before the tree and
+# hang on their lane's register tree after, one stage down like the leaves.
+set sram_gates {}
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {wclk rclk} {
-    set iterm [$inst findITerm $pin]
-    dict set sram_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+    set driver ""
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+      error "clock tree: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    set gate_clock [$driver findITerm CLK]
+    dict set sram_gates $inst $pin [list $driver [$gate_clock getNet]]
+    $gate_clock disconnect
   }
 }
 
@@ -84,30 +94,22 @@ proc nearest_leaf {root point} {
   return $best
 }
 
-# Each SRAM's two clock pins load a leaf three times over, so they get a buffer of their own, fed from the net that
-# feeds the nearest leaf and placed at the pins, one stage down like the leaves.
-set sram_buffer [[ord::get_db] findMaster $clock_sram_buffer]
-foreach inst [lsort -unique [lmap iterm [dict keys $sram_clocks] { $iterm getInst }]] {
-  set clock_pins [lmap pin {wclk rclk} { $inst findITerm $pin }]
-  set point [centre [[lindex $clock_pins 0] getBBox]]
-  set leaf [nearest_leaf [dict get $sram_clocks [lindex $clock_pins 0]] $point]
+# Both gates of an SRAM are fed from the net that feeds the leaf nearest the macro's clock pins, and stand at the pins.
+dict for {inst pins} $sram_gates {
+  set point [centre [[$inst findITerm wclk] getBBox]]
+  set leaf [nearest_leaf [lindex [dict get $pins wclk] 1] $point]
   set leaf_driver [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
   set feed [[$leaf_driver findITerm A] getNet]
 
-  set name [string map {. _} [$inst getName]]
-  set buffer [odb::dbInst_create [block] $sram_buffer clkbuf_$name]
-  set net [odb::dbNet_create [block] clknet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach iterm $clock_pins {
-    $iterm connect $net
-  }
   set macro_box [$inst getBBox]
-  set x [expr {[lindex $point 0] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - [dbu 2.0] : [$macro_box xMax] + [dbu 1.0]}]
-  $buffer setLocation $x [lindex $point 1]
-  $buffer setPlacementStatus PLACED
-  puts "[$inst getName] clocked by [$buffer getName] from [$feed getName]"
+  set x [expr {[lindex $point 0] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - [dbu 3.0] : [$macro_box xMax] + [dbu 1.0]}]
+  dict for {pin entry} $pins {
+    set gate [lindex $entry 0]
+    [$gate findITerm CLK] connect $feed
+    $gate setLocation $x [lindex $point 1]
+    $gate setPlacementStatus PLACED
+    puts "[$inst getName]/$pin clocked by [$gate getName] from [$feed getName]"
+  }
 }
 
 # BUILT TREE

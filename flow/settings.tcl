@@ -119,3 +119,7 @@ set fill_masters {
 set recovery_thresholds {300 200 150 100 70 50}   ;# ps of setup slack, one pass each
 set slvt_ceiling_pct 25
 set rvt_floor_pct 30
+
+# SIZE RECOVERY
+set resize_thresholds {200 120 80 50 30}         ;# ps of setup slack, one pass each
+set resize_slew_ceiling 60                        ;# ps; a cell with a slower edge keeps its size
