@@ -279,7 +279,7 @@ cycle c, or zero if ``sc_valid`` is low in c.
 6. ``dac_valid`` in cycle c is ``sc_valid`` of cycle c - 18, and 0 if R was 1
    in any of the cycles c - 18 to c - 1.
 
-7. Clamp status (release 2.1). L(c) is 1 when any of the sixteen values
+7. Clamp status. L(c) is 1 when any of the sixteen values
    that sat127 receives in equation 5 for cycle c, before the reset term, lies
    outside -127 to +127 (the rounded value -128 included). Then
    CLIP(c+1) = 0 if R(c) = 1, else 1 if L(c) = 1, else 0 if a write of CLIP
@@ -464,9 +464,9 @@ normally. An access that starts in the first ``reg_clk`` cycle after
 Clamp status
 ------------
 
-Release 2.1 adds the status register CLIP at address 0x02. Its bit 0 tells
-software that a DAC code has been limited since it last cleared the bit, so
-that the digital back-off ahead of the block can be set on a live link. The
+The status register CLIP at address 0x02 tells software in its bit 0 that a
+DAC code has been limited since it last cleared the bit, so that the digital
+back-off ahead of the block can be set on a live link. The
 set path has one register stage. Four stage flops, one beside each pair of
 branches (0 and 1, 2 and 3, 4 and 5, 6 and 7), take the OR of that pair's
 four clamp selects at the edge that loads the codes, and the CLIP flop takes
@@ -496,7 +496,7 @@ The port decodes address 0x02 into one more select flop in ``reg_clk``, the
 last of the one-hot select (23 flops at ``TAPS`` = 4), which crosses with the
 other captured fields. CLIP is read through the same read-data hold and
 handshake as every other register. The ID register's version field reads
-0x02 in release 2.1.
+0x02, the version of the register map that holds CLIP.
 
 Register port
 -------------
@@ -504,9 +504,8 @@ Register port
 The port is a level request with a one-cycle acknowledge, synchronous to
 ``reg_clk``. The port decodes ``csr_addr`` in ``reg_clk``. When it accepts a
 request it captures ``csr_we``, ``csr_wdata`` and the decoded address, a
-one-hot select with one flop per register (22 at ``TAPS`` = 4, 23 in
-release 2.1), and holds
-them until the core's acknowledge has fallen again. An unused address selects
+one-hot select with one flop per register (23 at ``TAPS`` = 4, the last
+for CLIP), and holds them until the core's acknowledge has fallen again. An unused address selects
 nothing. The decode sits on the ``reg_clk`` side so that the core's write
 enables and read multiplexer start from a single flop each, which keeps the
 crossing paths short under their 833 ps bound. The port passes a four-phase
@@ -736,11 +735,13 @@ Release 2.0.1 signs off release 2.0's layout with testbench release
 2.0.1 and adds nothing to the design.
 
 Release 2.1 adds the clamp status register CLIP and moves the ID register's
-version field to 0x02. It is made on release 2.0.1's routed database by
-wiring spare cells in metal only. Every cell keeps its master and place, fill
-included, so a chip built from release 2.0 can take release 2.1 as a
+version field to 0x02. It was a metal-only change on release 2.0.1's routed
+database, made by wiring spare cells. Every cell kept its master and place,
+fill included, so a chip built from release 2.0 can take release 2.1 as a
 metal-mask change. Latency, throughput, every output code and every other
-register are those of release 2.0.1.
+register are those of release 2.0.1. Release 2.1 is rebuilt from its own
+commit, 6cfe5df, with ``make signoff``. Its function is now part of the main
+line's RTL.
 
 Verification
 ------------
@@ -768,9 +769,9 @@ new tap from s + 4. It runs ``reg_clk`` at its own period, 5.0 ns unless a
 setting gives another, asynchronous to the 833 ps ``clk``, as does the
 project's own register-port testbench.
 
-Release 2.1 is verified with a copy of testbench release 2.0.1, patched for
-release 2.1. It computes L and CLIP by equation 7 beside the other
-equations, and checks every CLIP read whose accepting edge is known at its
+Testbench release 2.1 is testbench release 2.0.1 with the clamp status
+checks, and it is the main line's testbench. It computes L and CLIP by
+equation 7 beside the other equations, and checks every CLIP read whose accepting edge is known at its
 switch cycle s, against CLIP(s - 1). Reads take s by the same rule as
 writes. Its ``clip`` run drives limited and unlimited codes on every branch
 and checks the set cycle, clears that meet a set, writes with bit 0 low and
