@@ -252,10 +252,11 @@ a stage for the samples:
   flops, and zeroes an invalid sample after the capture, on its way to the
   delay line. The pin then drives one flop per lane instead of 16
   multiplexers, and no cycle at the ports changes.
-- Each FIR reads a registered copy of its lane's taps (the tap copy), loaded
-  every cycle on the lane clock, because the configuration registers sit at
-  the north edge. A TAP write therefore reaches the products one cycle later
-  than in release 1.x.
+- Each FIR reads a registered copy of its lane's taps (the tap copy),
+  because the configuration registers sit at the north edge. The copy loads
+  on the lane clock in the cycle after a TAP load (section Configuration
+  registers and tap copies). A TAP write therefore reaches the products one
+  cycle later than in release 1.x.
 
 Cycle-exact behaviour
 ~~~~~~~~~~~~~~~~~~~~~
@@ -301,25 +302,28 @@ samples.
 
 Writes are gathered. Three samples wait in a gather register and the fourth
 comes from the input register, so one whole word is written every fourth
-cycle. Counting the lane's clock edges since reset, the sample at lane count
-4w + i (i = 0 to 3) goes to word w mod 128, in position i, and word w is
-written at the edge that ends lane count 4w + 4. While the lane runs its
-count advances with the pin cycle, so the schedule below holds in pin
-cycles.
+cycle, and the write port is clocked only then. Counting the lane's clock
+edges since reset, the sample at lane count 4w + i (i = 0 to 3) goes to word w
+mod 128, in position i, and word w is written at the edge that ends lane count
+4w + 4. While the lane runs its count advances with the pin cycle, so the
+schedule below holds in pin cycles.
 
-The read port reads every cycle the word that holds the sample due at the
-lane select in the next cycle, and a 4:1 lane select picks the sample. Sample
-4w + i is read at the edge that ends cycle 4w + 5 + i + D, and reaches the
-lane select register in cycle 4w + 7 + i + D. The rule has no phase state, so
-a change of DELAY gives a clean jump from one cycle to the next. The read
-address and the lane select come from one registered copy of DELAY, loaded
-every cycle. Nothing relies on the SRAM output holding between reads.
+The read address is, in every cycle, the word that holds the sample due at
+the lane select in the next cycle, and a 4:1 lane select picks the sample
+from the macro output. Sample 4w + i is due at the read address in cycle
+4w + 5 + i + D and reaches the lane select register in cycle 4w + 7 + i + D.
+The rule has no phase state, so a change of DELAY gives a clean jump from one
+cycle to the next. The read address and the lane select come from one
+registered copy of DELAY, loaded every cycle. The read port is clocked only
+when the due word changes, so at a fixed delay word w is read once, at the
+edge that ends cycle 4w + 5 + D, and the macro output holds it for its four
+samples (section SRAM ports).
 
-Collision margin. Word w is first read at the edge after cycle 4w + 5 + D,
-after its write at the edge after 4w + 4. Its slot is written again, by word
-w + 128, at the edge after 4w + 516, and its last read is at the edge after
-4w + 8 + D. A read and a write of the same slot on one edge would need
-D = 508, so the range 0 to 500 has 7 samples of margin.
+Collision margin. Word w is read at the edge after cycle 4w + 5 + D, after
+its write at the edge after 4w + 4, and it is last due at the read address
+in cycle 4w + 8 + D. Its slot is written again, by word w + 128, at the edge
+after 4w + 516. That write could reach the word while it is in use only at
+D = 508 or more, so the range 0 to 500 has 7 samples of margin.
 
 DELAY values above 500. A write of a value above 500 (any of bits 31:0) stores
 500, and DELAY reads back 500. This keeps every read inside the collision
@@ -344,13 +348,16 @@ switch cycle on, equations 2 and 3 use the new value.
   x_k(c - 7 - D_new) at c = s + 4, from one cycle to the next. Every cycle up
   to s + 3 follows D_old and every cycle from s + 4 follows D_new, with no
   stale or intermediate value between them. The stream itself jumps by
-  D_new - D_old samples. The FIR and polyphase history then mix the two streams for
-  their length, as the equations say.
-- TAP_k_j. The tap copy holds the new tap from cycle s + 1, so products
-  formed from cycle s + 1 on use it and lane outputs from cycle s + 4 on use
-  it. In release 1.x the lane outputs used it from cycle s + 3. A lane that is
-  stopped has no clock on its tap copy, but the copy is loaded at the first
-  edge after the lane starts, long before a sample reaches the products.
+  D_new - D_old samples. The FIR and polyphase history then mix the two
+  streams for their length, as the equations say. A new delay that moves the
+  due sample into another word opens the read port's gate, so that word is
+  read in the cycle in which it is due.
+- TAP_k_j. The tap copy loads at edge s + 1 and holds the new tap from
+  cycle s + 1, so products formed from cycle s + 1 on use it and lane outputs
+  from cycle s + 4 on use it. In release 1.x the lane outputs used it from
+  cycle s + 3. A lane that is stopped has no clock on its tap copy, so the
+  copy loads at the edge after the lane's first enabled cycle, long before a
+  sample reaches the products.
 - ENABLE. A lane enabled in cycle s starts with the sample at the pins in
   cycle s (n0 = s). A lane disabled in cycle s outputs zero from cycle s + 1.
 
@@ -362,9 +369,10 @@ Clock gating and idle
 ---------------------
 
 Each lane has a clock gate, and the bank (pair sums to output register) has
-one. The ``dac_valid`` pipeline, the configuration registers, the register
-port's core side and the clock control stay on the free clock. The SRAM clocks
-come from the lane's gated clock.
+one. Behind each lane gate, the SRAM's two ports and the lane's tap copy have
+gates of their own, and the ENABLE, DELAY and TAP registers each sit behind a
+gate on the free clock. The ``dac_valid`` pipeline, CLIP, the register port's
+core side and the clock control stay on the free clock without a gate.
 
 - Lane gate: open while EN_k = 1, while the core is in reset, and for 16
   cycles after EN_k falls (the flush). During the flush the lane select output
@@ -377,20 +385,167 @@ come from the lane's gated clock.
   seven more registers (pair sums, IDFT two, transport, polyphase two, output)
   and three cycles of branch history to clear the output register, 11 edges in
   all, so 16 leaves 5 cycles of margin for added pipeline stages.
-- Every gate is open while the core is in reset, so every register behind it
-  sees the reset or is flushed.
-- The gates' test enable is ``scan_en``.
+- Every gate in front of registers takes R in its enable, directly or
+  through the lane gate, so every register behind it sees the reset or is
+  flushed. The SRAM port gates need no R, since the macro has no reset and
+  the fill count keeps stale words from the lane select.
+- Every gate's test enable is ``scan_en``, so scan shift opens every gate and
+  the SRAM clocks toggle in shift as before.
 
 Idle is all lanes disabled with ``clk`` running, as during link bring-up and
 standby. Then ``dac_i`` and ``dac_q`` are zero, ``dac_valid`` follows
-``sc_valid`` with the usual 18 cycles, and only the free-clock registers and
-the clock tree down to the gates switch.
+``sc_valid`` with the usual 18 cycles, and only the ungated free-clock
+registers and the clock tree down to the gates switch.
 
-Idle standard-cell power is reported in mW and as a percentage of full load,
-both at TT. It must stay within 15% of release 2.0's full-load standard-cell
-power and within 4.59 mW, which is 15% of release 1.0's 30.6 mW at full load.
-The fixed limit holds the standby budget, which is a fixed power, because a
-ratio alone would let idle power grow with the clock as full load does.
+The gates below the lane gates and on the configuration registers are these,
+33 at ``TAPS`` = 4. Each passes edge c + 1 when its enable is high in cycle c,
+and s is the switch cycle of the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enable
+     - loads at
+   * - ENABLE (1)
+     - ``clk``
+     - write strobe and select of ENABLE, or R
+     - edge s, and every edge that R resets
+   * - DELAY_k (4)
+     - ``clk``
+     - write strobe and select of DELAY_k, or R
+     - edge s, and every edge that R resets
+   * - TAP_k_j (16)
+     - ``clk``
+     - write strobe and select of TAP_k_j, or R
+     - edge s, and every edge that R resets
+   * - tap copy of lane k (4)
+     - lane k
+     - a TAP_k load in the previous cycle (flop ``tap_loaded``), the lane's
+       first enabled cycle (EN_k high, flop ``was_enabled`` low), or R
+     - edge s + 1 of a TAP_k write, the edge after the first enabled cycle,
+       and every edge that R resets
+   * - SRAM write port of lane k (4)
+     - lane k
+     - a complete word is written in this cycle
+     - every fourth edge
+   * - SRAM read port of lane k (4)
+     - lane k
+     - due word differs from the held word, or the held word is not valid
+     - once per word at a fixed delay, and every edge while the held word is
+       not valid
+
+SRAM ports
+~~~~~~~~~~
+
+The SRAM's Liberty view charges a fixed energy, 1.345 pJ, on each edge of
+each of its two clock pins, whatever its enables, so its power follows its
+clock toggles. Each SRAM wrapper therefore gates both ports on the lane's
+gated clock.
+
+- The write port is clocked only in the cycle that writes a complete word,
+  every fourth cycle.
+- The read port is clocked only when the due word differs from the word held
+  at the macro output, or when the held word is not valid, which it is after
+  a reset or a lane stop. The macro's read enable stays high, because the
+  SRAM model drives X at an edge without it, so only the clock is gated.
+
+The delay line tracks the held word in two registers on the lane clock, loaded
+in every lane cycle (running is EN_k = 1 and R = 0):
+
+    held_word <= read_word, held_valid <= running,
+    read gate enable = !held_valid || read_word != held_word
+
+The word of the previous cycle is the word at the macro output, because a
+cycle without a read had the same word. At full rate and a fixed delay each
+port is clocked in one cycle of four.
+
+The held word is always the word in use, and a word in use is written again
+only at a delay of 508 or more (section Delay line, collision margin), which
+the DELAY clamp at 500 excludes. The held word is therefore always the word
+in memory, and no refresh on a write is built. Such a term could never fire,
+and every mutant of it would survive.
+
+A DELAY write that moves the due sample into another word changes the read
+address, so that word is read in the cycle in which it is due, and the switch
+cycle at the lane select stays s + 4.
+
+Configuration registers and tap copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ENABLE, DELAY_k and TAP_k_j load only on a write, so each sits on the free
+clock behind its own gate. The gate's enable is the register's load enable,
+the core's write strobe and the decoded select, or R, so the register loads at
+the edge that begins the switch cycle s, as a register on the free clock
+would. The strobe and select are formed from flops (the request
+synchronizer, the acknowledge and the captured fields), and R comes from its
+synchronizer, so each enable meets the gate's setup within the cycle. CLIP stays on the free clock, since its set
+path can load it in any cycle.
+
+The tap copy of lane k sits on the lane's gated clock behind a gate whose
+enable is any of the following:
+
+- A TAP_k load in the previous cycle, held in the flop ``tap_loaded`` beside
+  the FIR, which only R clears. The copy loads at edge s + 1, after the
+  register holds the new tap, and the products use it from cycle s + 2. A
+  gate on the load strobe itself would load the copy at edge s with the old
+  tap and then close.
+- The lane's first enabled cycle, EN_k high while the flop ``was_enabled``
+  is still low. A TAP write to a stopped lane finds the lane clock stopped
+  and loses its copy cycle, so the copy loads at the edge after the lane
+  starts.
+- R.
+
+At ``TAPS`` = 4 these gates stop the clock pins of 552 flops at full load
+(ENABLE 4, DELAY 36, TAP 256, tap copies 256), which release 2.1 clocked in
+every cycle.
+
+Power
+-----
+
+Full-load power is read at TT on the testbench's sustained window, all four
+lanes at full rate. Each SRAM counts its Liberty power and 3.6 mW on top
+(section Power grid and IR drop), in the power analysis as in the IR
+analysis.
+
+In release 2.1, 25.8 mW of the SRAMs' 26.4 mW of Liberty power was
+clock-edge energy, 1.345 pJ on each of two edges per cycle on eight clock
+pins at 1.2 GHz. With each port clocked in one cycle of four that part falls
+to a quarter, about 6.5 mW. About 0.6 mW is not charged on clock edges and
+stays, so we expect about 7.0 mW. The standard cells lose the clock pins of
+552 flops and gain 33 gates and 40 flops (per lane the held word and its
+flag, 8 flops, and the copy gate's two).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, at TT
+     - release 2.1 (run E2)
+     - release 3.0
+   * - standard cells, full load
+     - 39.0 mW
+     - at most 37.0 mW
+   * - SRAMs, Liberty view
+     - 26.4 mW
+     - about 7.0 mW (estimate)
+   * - SRAMs, 3.6 mW each on top
+     - 14.4 mW
+     - 14.4 mW
+   * - block, full load
+     - 79.8 mW
+     - at most 63.8 mW, about 58.4 mW expected
+   * - idle, standard cells
+     - 1.324 mW, 3.39% of full load
+     - at most 4.59 mW and at most 15% of the standard cells at full load
+
+The block's limit is 20% under release 2.1's 79.8 mW. Sign-off's power
+report gives the block, and the own idle-power check gives the standard cells
+at full load and in idle. 4.59 mW is 15% of release 1.0's 30.6 mW at full
+load. The fixed limit holds the standby budget, which is a fixed power,
+because a ratio alone would let idle power grow with the clock as full load
+does. Further changes, if the figures need them, are chosen from sign-off's
+power report by instance.
 
 Resets
 ------
@@ -425,6 +580,14 @@ synchronizer (2), the gate latch (1), the lane flush and the 18-cycle
 pipeline with margin. ``reg_rst_n`` must stay low for 8 ``reg_clk`` cycles, so
 that the register side has dropped its request, and the core has seen it
 drop, before the core-side handshake leaves reset.
+
+R opens every configuration gate and tap-copy gate through its enable, so
+the registers behind them take their reset values from the first edge that
+R resets, whatever was written before, and at power-up they are known after
+the first core reset rather than after the first write. R also clears
+``tap_loaded`` and ``was_enabled``, and the register reset does not. While R
+lasts no lane is running, so the held word is not valid after the reset and
+the lane's first read is made whatever word the macro holds.
 
 Core reset alone (``rst_n``):
 
@@ -489,8 +652,8 @@ register as it stands in cycle s - 1.
   the core keeps setting it. A clearing write abandoned by the register
   reset has taken effect whole or not at all.
 - The stage flops run on the bank's gated clock, which runs while the bank
-  drains and in reset, and the CLIP flop on the free clock of the
-  configuration registers. In idle the stage flops hold zero.
+  drains and in reset, and the CLIP flop on the free clock without a gate.
+  In idle the stage flops hold zero.
 
 The port decodes address 0x02 into one more select flop in ``reg_clk``, the
 last of the one-hot select (23 flops at ``TAPS`` = 4), which crosses with the
@@ -504,18 +667,19 @@ Register port
 The port is a level request with a one-cycle acknowledge, synchronous to
 ``reg_clk``. The port decodes ``csr_addr`` in ``reg_clk``. When it accepts a
 request it captures ``csr_we``, ``csr_wdata`` and the decoded address, a
-one-hot select with one flop per register (23 at ``TAPS`` = 4, the last
-for CLIP), and holds them until the core's acknowledge has fallen again. An unused address selects
-nothing. The decode sits on the ``reg_clk`` side so that the core's write
-enables and read multiplexer start from a single flop each, which keeps the
-crossing paths short under their 833 ps bound. The port passes a four-phase
-request and acknowledge to the core domain through two-flop synchronizers, and only the captured flops
-cross, as data qualified by the synchronized request. ``csr_ack`` and
-``csr_rdata`` come from ``reg_clk`` flops loaded when the synchronized
-acknowledge arrives. The registers live in the core domain, so that the
-datapath reads them without any crossing. From the accepting edge until the
-port is idle again an access takes 5 to 13 ``reg_clk`` cycles, 7 in the usual
-case. The interface notes give the protocol and the register map.
+one-hot select with one flop per register (23 at ``TAPS`` = 4, the last for
+CLIP), and holds them until the core's acknowledge has fallen again. An unused
+address selects nothing. The decode sits on the ``reg_clk`` side so that the
+core's write enables and read multiplexer start from a single flop each, which
+keeps the crossing paths short under their 833 ps bound. The port passes a
+four-phase request and acknowledge to the core domain through two-flop
+synchronizers, and only the captured flops cross, as data qualified by the
+synchronized request. ``csr_ack`` and ``csr_rdata`` come from ``reg_clk``
+flops loaded when the synchronized acknowledge arrives. The registers live in
+the core domain, so that the datapath reads them without any crossing. From
+the accepting edge until the port is idle again an access takes 5 to 13
+``reg_clk`` cycles, 7 in the usual case. The interface notes give the protocol
+and the register map.
 
 Test
 ----
@@ -530,7 +694,8 @@ at each flop, and the shift test allows for it. The SRAMs are not on the
 chains. In ``shift`` mode both clocks run at 100 MHz and ``test_mode`` is
 high. ``scan_en`` is high to shift and low to capture, and the tester
 switches it on the shift clock, so its tree is timed at the shift period.
-``scan_en`` opens every clock gate.
+``scan_en`` opens every clock gate, those of the SRAM ports, the
+configuration registers and the tap copies included.
 
 Clocks and budgets
 ------------------
@@ -668,10 +833,11 @@ Power grid and IR drop
 The grid runs from the M1 rails, doubled on M2 as in the kit's own grid,
 through straps on M5 to M9. The strap pitch is 2.7 um on M5, 5.4 um on M6 and
 M7 and 10.8 um on M8 and M9, set by the drop estimate at placement. Static IR
-drop is at most 3% per rail (19 mV at 0.63 V), with each SRAM at 3.6 mW at
-full load. That is 3 mW at 1.0 GHz scaled to the access rate at 1.2 GHz, or
-5.7 mA per macro at 0.63 V. The SRAM has no power model, so the load and every
-drop figure that rests on it are estimates. The drop estimate at placement
+drop is at most 3% per rail (19 mV at 0.63 V), with each SRAM at its
+Liberty power plus 3.6 mW at full load. The 3.6 mW is 3 mW at 1.0 GHz scaled
+to the access rate at 1.2 GHz, or 5.7 mA per macro at 0.63 V. The SRAM's
+Liberty view is typical only, so the load and every drop figure that rests
+on it are estimates. The drop estimate at placement
 takes the same load, so the straps near the SRAM pairs are sized from it. A
 block at the chip level shares this limit with the chip's own grid, since the
 drops add, so the block is built well under it.
@@ -683,8 +849,12 @@ Clock tree and Vt
 pin. The tree and the clock gates use LVT cells
 (SLVT on the trunk if needed) through explicit cell lists, with clock wires
 estimated on M5. An RVT tree would take about 365 ps at SS, over the 350 ps
-limit. The SRAM clock pins hang on the register tree, not on a macro tree of
-their own, and gated and free branches are balanced. Leaves hold at most 30
+limit. The SRAM port gates hang on the lane trees with the macro clock pins
+behind them, not on a macro tree of their own. The configuration gates on
+the free clock and the SRAM port and tap-copy gates on the lane clocks add a
+gate level to their branches, and CTS balances gated and free branches, these
+included. Insertion, skew and tree-pin slew are measured again on the
+release 3.0 block. Leaves hold at most 30
 sinks within 40 um, so that every clock pin sees an edge under the kit's
 60 ps. We aim for 300 ps of insertion and 60 ps of skew, and for an edge at
 least 5 ps under 60 ps at every tree pin at SS. Release 1.x left 0.7 ps at the
@@ -694,7 +864,7 @@ review, row 17).
 We measure insertion as the late arrival at the latest register, SRAM or
 clock-gate clock pin of a clock, and skew as the spread of the mean of early
 and late arrival over its register and SRAM clock pins, where the 5% derates
-cancel. In idle only the free-clock registers are clocked. Their skew is
+cancel. In idle only the ungated free-clock registers are clocked. Their skew is
 judged alone, because a gate's own clock pin leads the registers behind it by
 the gated branch's delay, but the gates count towards insertion.
 
@@ -702,7 +872,11 @@ Synthesis maps RVT first (flops and clock buffers), with LVT and SLVT
 available for timing repair. After timing closes, a recovery stage swaps cells
 to higher Vt where slack allows. The final routed netlist must have SLVT at
 most 25% and RVT at least 30% of standard cells (tap, fill and decap cells
-excluded), with no loss of setup or hold at either corner.
+excluded), with no loss of setup or hold at either corner. A size-recovery
+stage then steps cells off the clock network down to a smaller size of the
+same function and Vt where setup and hold slack at both corners allow. Like
+the threshold recovery, it may not lower the worst setup or hold slack of
+either corner.
 
 Releases
 --------
@@ -743,6 +917,26 @@ register are those of release 2.0.1. Release 2.1 is rebuilt from its own
 commit, 6cfe5df, with ``make signoff``. Its function is now part of the main
 line's RTL.
 
+Release 3.0 is a new base of the 1.2 GHz grade, built from the main line.
+Its function, ports, registers, ID value (0x4344_0204), reset rules,
+``TAPS`` = 4, latency of 18 cycles on every lane and 8 samples per cycle are
+release 2.1's, and every code and CLIP cycle is bit-exact against release
+2.1's vectors. Every target of releases 2.0.1 and 2.1 stays. Release 3.0
+changes the following:
+
+- Each SRAM port is clocked only when it is used, the read port through the
+  held word (section SRAM ports).
+- ENABLE, DELAY and TAP sit behind gates on the free clock, and each tap copy
+  behind a gate on its lane clock (section Configuration registers and tap
+  copies).
+- Full-load power is at most 63.8 mW, 20% under release 2.1 (section Power).
+- A size-recovery stage follows the threshold recovery.
+- The four stage flops of the CLIP set path (``u_bank.clip_stage[3:0]``), the
+  CLIP flop (``u_config.clip``) and the select flop of 0x02
+  (``u_csr_port.select[22]``) carry their RTL names in the layout, where
+  release 2.1's layout kept the names of the spare cells that it wired. The
+  select flop stays in the captured fields' crossing entry.
+
 Verification
 ------------
 
@@ -769,13 +963,18 @@ new tap from s + 4. It runs ``reg_clk`` at its own period, 5.0 ns unless a
 setting gives another, asynchronous to the 833 ps ``clk``, as does the
 project's own register-port testbench.
 
-Testbench release 2.1 is testbench release 2.0.1 with the clamp status
-checks, and it is the main line's testbench. It computes L and CLIP by
-equation 7 beside the other equations, and checks every CLIP read whose accepting edge is known at its
-switch cycle s, against CLIP(s - 1). Reads take s by the same rule as
-writes. Its ``clip`` run drives limited and unlimited codes on every branch
-and checks the set cycle, clears that meet a set, writes with bit 0 low and
-each reset alone and together, with an access in the first cycle after each
-reset. It takes the first such access at the earliest switch cycle that the
-rule allows. Every vector line carries the model's L, which the testbench
+Testbench release 2.1 is testbench release 2.0.1 with the clamp status checks,
+and it is the main line's testbench. It computes L and CLIP by equation 7
+beside the other equations, and checks every CLIP read whose accepting edge is
+known at its switch cycle s, against CLIP(s - 1). Reads take s by the same
+rule as writes. Its ``clip`` run drives limited and unlimited codes on every
+branch and checks the set cycle, clears that meet a set, writes with bit 0 low
+and each reset alone and together, with an access in the first cycle after
+each reset. It takes the first such access at the earliest switch cycle that
+the rule allows. Every vector line carries the model's L, which the testbench
 compares with its own.
+
+Release 3.0 is verified with testbench release 2.1, unchanged, since its
+clock gates change no cycle at the ports. Own tests check the held word, the
+gate enables and the registers behind the gates inside the design
+(Nocera-CDPC verification, section Testbench release 3.0).
