@@ -1,9 +1,10 @@
 Nocera-CDPC interface
 =====================
 
-This note gives what is seen at the ports and registers of ``cdpc``. The
-cycle-exact data path, the resets and the scaling are in the Nocera-CDPC
-specification (sections Timing of the pipeline and Resets).
+This note gives what is seen at the ports and registers of ``cdpc`` in
+release 3.0, the main line. The cycle-exact data path, the resets and the
+scaling are in the Nocera-CDPC specification (sections Timing of the pipeline
+and Resets).
 
 Ports
 -----
@@ -163,7 +164,8 @@ rounded value is -128 or below reads -127 (8'h81), and one of +128 or above
 reads +127 (8'h7F), so 8'h80 never appears.
 
 The releases differ as follows. The ID register reads the same up to
-release 2.0.1, and release 2.1 moves its version field to 0x02.
+release 2.0.1, and release 2.1 moves its version field to 0x02, which
+release 3.0 keeps.
 
 - Release 1.0 runs ``clk`` at 1.0 GHz and gives -128 (8'h80) for every
   sample whose rounded value is -128 or below.
@@ -175,6 +177,10 @@ release 2.0.1, and release 2.1 moves its version field to 0x02.
 - Release 2.0.1 is release 2.0's layout, signed off with a new testbench.
 - Release 2.1 is release 2.0.1 with the clamp status register CLIP and ID
   version 0x02, made in metal only.
+- Release 3.0 is a new layout of release 2.1's function that gates the
+  clocks of the SRAM ports and of the configuration registers to cut power.
+  Nothing at the ports or in the registers changes, and ID still reads
+  0x4344_0204.
 
 Apart from these, the codes, the timing of ``dac_valid`` and ``dac_*`` in
 ``clk`` cycles, and every register are the same in all releases.
@@ -209,7 +215,7 @@ zero, and writes to them are ignored. Both are acknowledged.
      - read, write 1 to clear
      - 0
      - bit 0 is set when a DAC code has been limited; other bits read zero
-       (release 2.1; an unused address before)
+       (an unused address before release 2.1)
    * - 0x08 + 8k
      - DELAY_k
      - read, write
@@ -224,6 +230,11 @@ zero, and writes to them are ignored. Both are acknowledged.
 
 A write of DELAY_k with a value above 500 (in bits 31:0) stores 500. TAP_k_j
 for j at or above ``TAPS`` is an unused address. A write to ID is ignored.
+
+The version field names the register map, not the layout. Release 3.0 keeps
+release 2.1's map, so its ID stays 0x4344_0204, and software written for
+release 2.1 runs on it unchanged. Software cannot tell the two releases apart
+by ID, and has no need to.
 
 CLIP. A code is limited when the rounded sum of its branch lies outside -127
 to +127, the rounded -128 included, and the code takes the limit. Any of the
@@ -273,8 +284,8 @@ Register accesses:
      - ignored (ENABLE bits 31:4, TAP bits 31:16); a DELAY value above 500
        stores 500
 
-Clamp status (release 2.1). Cycle c is the cycle in which the limited code
-is on ``dac_*``, and s the switch cycle of the access.
+Clamp status. Cycle c is the cycle in which the limited code is on
+``dac_*``, and s the switch cycle of the access.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +336,8 @@ Writes while the lanes run:
        the stream jumps by the difference of the two delays, and the FIR
        and polyphase history then mix the two streams
    * - DELAY_k written while lane k is disabled
+     - stored, and used from the lane's next start
+   * - TAP_k_j written while lane k is disabled
      - stored, and used from the lane's next start
    * - TAP_k_j written while lane k runs
      - lane outputs from cycle s + 4 use the new tap (s + 3 in releases 1.0
