@@ -221,6 +221,9 @@ has been made yet.
      - the own idle-power check (``tests/idle_power``) on the routed release
        2.0 netlist, with both figures
 
+Release 2.1
+-----------
+
 The release 2.1 part of the plan, the clamp status register made in metal
 only, was reviewed by a reviewer with no part in it, for faults in ordinary
 operation, at limits and mode changes, and against the budgets. Four
@@ -229,7 +232,10 @@ level ``cdpc_eco2`` would need a locked limits file of its own name, was
 tried: a configuration of that name that includes the locked ``cdpc`` limits
 passes sign-off's lock check. The reviewer found address 0x02 unused in
 release 2.0, the clearing write against a clamp defined, and the spare cells
-enough by type for the edit.
+enough by type for the edit. These rows were covered in release 2.1's own
+runs, on level ``cdpc_eco2`` and the patched testbench, which are rebuilt
+from release 2.1's commit 6cfe5df. The main line no longer carries that
+level, and its testbench is now the main line's locked testbench.
 
 .. list-table::
    :header-rows: 1
@@ -252,9 +258,9 @@ enough by type for the edit.
        CLIP flop, with the set latency in the specification. The six new
        flops are listed by name in the frozen clock-tree exception, stitched
        into chains and present in the patched RTL.
-     - sign-off's frozen, equiv and slack checks on ``cdpc_eco2``, the own
-       scan-shift check on the ECO database, and the exact set cycle in
-       ``+test=clip`` of the patched testbench
+     - sign-off's frozen, equiv and slack checks on ``cdpc_eco2`` at commit
+       6cfe5df, the own scan-shift check on the ECO database, and the exact
+       set cycle in ``+test=clip`` of release 2.1's testbench
    * - 23
      - A core reset could set CLIP for a code that never reaches ``dac_*``.
        A sum that rounds to +130 sits in the branch when ``rst_n`` falls,
@@ -263,7 +269,7 @@ enough by type for the edit.
      - minor
      - ``rst_n`` clears CLIP and wins over a set in the same cycle. It lasts
        at least 32 cycles, so the stage flops hold zero when it ends.
-     - ``+test=clip`` of the patched testbench: core reset alone in
+     - ``+test=clip`` of release 2.1's testbench: core reset alone in
        mid-traffic with clamps, CLIP read after it and in the first access
        after the reset ends
    * - 24
@@ -274,8 +280,8 @@ enough by type for the edit.
      - minor
      - Each flop joins the nearest chain of its own clock. The select flop
        joins the captured selects in the handshake's crossing entry.
-     - sign-off's crossings check on ``cdpc_eco2`` and the own scan-shift
-       check through every chain of the ECO database
+     - sign-off's crossings check on ``cdpc_eco2`` at commit 6cfe5df and the
+       own scan-shift check through every chain of the ECO database
    * - 25
      - The CLIP reset rule contradicted the released reset rules. The plan
        said that the register reset clears CLIP "as it clears every
@@ -284,6 +290,82 @@ enough by type for the edit.
      - minor
      - ``rst_n`` clears CLIP as it clears the configuration, and
        ``reg_rst_n`` alone leaves it.
-     - ``+test=clip`` of the patched testbench: each reset alone in
+     - ``+test=clip`` of release 2.1's testbench: each reset alone in
        mid-traffic with CLIP set, and both together, with CLIP read after
        each
+
+Release 3.0
+-----------
+
+The release 3.0 part of the plan, the clock gates of the SRAM ports, the
+configuration registers and the tap copies, was reviewed once by a reviewer
+with no part in it, who was given only the requirements and the plan. Four
+findings were shown and the plan was fixed, rows 26 to 29. The review walked
+the held-word read through DELAY writes at all four word phases, within a
+word and across words, at delays 0 and 500, and through a lane stop and
+restart, and found the switch cycles kept. The count of gated flops (552),
+the 63.8 mW goal and the idle limits were worked again and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 36
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 26
+     - The configuration gates stay closed through a core reset. With
+       ENABLE at 0xF, DELAY_0 at 100 and non-zero taps, ``rst_n`` alone for
+       32 cycles in mid-traffic resets the registers synchronously, but
+       their gates open only on a load, so ENABLE still reads 0xF after the
+       reset and the lanes run on. At power-up the registers and the lane
+       gate enables stay X until the first write.
+     - serious
+     - Every configuration gate and tap-copy gate is also enabled by the
+       synchronized core reset R.
+     - bench ``core_reset`` (core reset alone in mid-traffic, registers
+       read in the first access after it) and its planted fault
+       ``cdpc_tb_config_gate_no_reset.patch``; the lane-gates testbench
+       (``make check-lane-gates``), core reset alone in mid-traffic; the
+       four-state reset simulation (``make check-four-state``), every
+       configuration register and tap copy known after reset
+   * - 27
+     - The tap copy loads in the wrong cycle or misses its load. A copy gate
+       on the TAP strobe itself loads the copy at the same edge as the
+       register, takes the old value and closes, so the products keep the
+       old tap from s + 2. A TAP write to a disabled lane loses its one copy
+       cycle behind the closed lane gate, where release 2.1's copy reloaded
+       in the lane's first cycle.
+     - serious
+     - The copy gate opens on the TAP load delayed one cycle, in a flop that
+       only the core reset clears, on the lane's first enabled cycle, or on
+       R.
+       The specification tables every gate with its enable and load cycle.
+     - bench ``live`` (TAP writes at their exact cycle) and its planted
+       fault ``cdpc_tb_tap_copy_same_cycle.patch``; the lane-gates
+       testbench: a TAP write to a disabled lane, then the enable,
+       ``reg_rst_n`` in the cycle after a TAP load, and TAP writes at exact
+       cycles, products against the model, with planted faults of rows 26
+       and 27
+   * - 28
+     - The plan refreshed the held word on a write to it, which can never
+       happen. A word in use is written again only at a delay of 508 or
+       more, and DELAY is clamped at 500, so the term would be dead logic
+       whose mutants all survive.
+     - minor
+     - No refresh term. The invariant is stated in the specification
+       (section SRAM ports).
+     - the held-word testbench (``make check-held-word``), which asserts in
+       every cycle that selects a sample that the macro output equals a
+       shadow copy of memory; sign-off's mutants of the read-gate enable
+   * - 29
+     - SRAM power after gating was underestimated at 6.6 mW, a quarter of
+       release 2.1's 26.4 mW. About 0.6 mW of it is not charged on clock
+       edges and does not fall, so about 7.0 mW is due.
+     - minor
+     - Estimate restated, with about 58.4 mW expected in all against the
+       63.8 mW limit (specification, section Power).
+     - sign-off power on the sustained window, with the SRAM clock pins
+       toggling at a quarter of ``clk``
