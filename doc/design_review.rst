@@ -341,8 +341,8 @@ the 63.8 mW goal and the idle limits were worked again and hold.
      - serious
      - The copy gate opens on the TAP load delayed one cycle, in a flop that
        only the core reset clears, on the lane's first enabled cycle, or on
-       R.
-       The specification tables every gate with its enable and load cycle.
+       R. The specification tables every gate with its enable and load
+       cycle.
      - bench ``live`` (TAP writes at their exact cycle) and its planted
        fault ``cdpc_tb_tap_copy_same_cycle.patch``; the lane-gates
        testbench: a TAP write to a disabled lane, then the enable,
