@@ -359,7 +359,7 @@ the 63.8 mW goal and the idle limits were worked again and hold.
        (section SRAM ports).
      - the held-word testbench (``make check-held-word``), which asserts in
        every cycle that selects a sample that the macro output equals a
-       shadow copy of memory; sign-off's mutants of the read-gate enable
+       shadow copy of memory; mutants of the read-gate enable
    * - 29
      - SRAM power after gating was underestimated at 6.6 mW, a quarter of
        release 2.1's 26.4 mW. About 0.6 mW of it is not charged on clock

@@ -2,8 +2,10 @@ Nocera-CDPC verification
 ========================
 
 The testbench ``cdpc_tb`` is written from the specification and the interface
-notes. Release 2.0 is verified with testbench release 2.0.1, which is release
-1.1's bench with the changes listed in section Testbench release 2.0.1. It
+notes. Release 3.0 is verified with testbench release 2.1, the main line's
+locked bench (sections Testbench release 2.1 and Testbench release 3.0).
+Release 2.0 was verified with testbench release 2.0.1, which is release 1.1's
+bench with the changes listed in section Testbench release 2.0.1. The bench
 checks ``dac_valid``, ``dac_i`` and ``dac_q`` in every ``clk`` cycle against
 its own implementation of the specification's equations (section Cycle-exact
 behaviour), and ``csr_ack`` and ``csr_rdata`` in every ``reg_clk`` cycle. Each
@@ -150,6 +152,9 @@ Runs
        in five phases of an access, with a request held through the reset
        and with one issued as it ends), a 300-cycle scan shift, both resets
        at minimum length, then normal operation
+   * - ``clip``
+     - the clamp status register, its set cycle, clears, resets and reads
+       (section Testbench release 2.1)
 
 In ``test_mode`` the bench takes both reset pins as acting in their own
 cycle, so the port's reset P(r) is 1 in every ``reg_clk`` cycle in which
@@ -252,17 +257,18 @@ faults fail the same runs there as in the table above.
 Testbench release 2.1
 ---------------------
 
-Release 2.1 is verified with a copy of testbench release 2.0.1 that the
-patch ``eco/eco2.patch`` changes. The locked bench stays as it is for
-release 2.0.1. The patched bench computes L and CLIP by equation 7 beside
-the other equations, reads ID as 0x4344_02tt, and treats address 0x02 as a
-register and 0x03 to 0x07 as unused. Every CLIP read whose accepting edge is
-known is checked against CLIP(s - 1) at its switch cycle s, and a read that
-waited on the core reset against the cycles after R. Every run reads CLIP
-after power-on and at its main steps. Every vector line carries the model's
-clamp flag, which the bench compares with its own L on each line played
-(4,667 lines, 812 of them limited, in the ``vectors`` run), and it refuses a
-line without the flag.
+Testbench release 2.1 is testbench release 2.0.1 with the clamp status checks.
+Release 2.1 ran it on level ``cdpc_eco2``, beside the locked bench of release
+2.0.1 on level ``cdpc``, and both are rebuilt from release 2.1's commit
+6cfe5df. It is now the main line's locked bench. It computes L and CLIP by
+equation 7 beside the other equations, reads ID as 0x4344_02tt, and treats
+address 0x02 as a register and 0x03 to 0x07 as unused. Every CLIP read whose
+accepting edge is known is checked against CLIP(s - 1) at its switch cycle s,
+and a read that waited on the core reset against the cycles after R. Every run
+reads CLIP after power-on and at its main steps. Every vector line carries the
+model's clamp flag, which the bench compares with its own L on each line
+played (4,667 lines, 812 of them limited, in the ``vectors`` run), and it
+refuses a line without the flag.
 
 The ``clip`` run (seed 11) drives traffic that stays in range, then each of
 the sixteen codes alone past each limit, and rounded sums of exactly -128
@@ -277,8 +283,9 @@ it, and asserts both resets in three orders. The run fails if any of these
 kinds of check was never made. In its seed 11 run it made 152 CLIP reads,
 150 of them at the known switch cycle.
 
-Four planted faults fail the patched bench and are sign-off faults of
-``cdpc_eco2``: a clearing write that wins over a set and a CLIP that follows
+Four planted faults fail the bench, and they were sign-off faults of
+``cdpc_eco2`` in release 2.1 and are bench faults of level ``cdpc`` in the
+main line: a clearing write that wins over a set and a CLIP that follows
 the stages instead of holding (the ``clip`` run, and for the second also
 ``live`` and ``vectors``), ID version 0x01 (every run), and a stage flop
 that misses branch 5 (the ``clip`` run). Nineteen hand-made mutants of the
@@ -288,11 +295,74 @@ delays.
 
 In run E2, sign-off's mutants of the patched RTL reach 27 of 30 and 16 of 20
 with ``cdpc_tb`` alone, the survivors being those of release 2.0.1, and its
-coverage 100% of lines and 98.8% of branches. The copy's vector files are
-written by the copy's model when ``make`` builds the copy, and CI checks that
-every line keeps release 2.0.1's samples and codes and adds a clamp flag of 0
-or 1. That check was seen to fail once on a copy with one code changed and
-once on a copy with a flag of 2, by hand.
+coverage 100% of lines and 98.8% of branches. In release 2.1 the copy's
+model wrote the copy's vector files, and CI checked that every line kept
+release 2.0.1's samples and codes and added a clamp flag of 0 or 1. That
+check was seen to fail once on a copy with one code changed and once on a
+copy with a flag of 2, by hand. The main line's model now writes the twelve
+vector files with the clamp flag, and they are the locked files.
+
+Testbench release 3.0
+---------------------
+
+Release 3.0 keeps release 2.1's function and every cycle at the ports, so its
+bench is release 2.1's, ``tb/cdpc_tb.sv`` with the SRAM model and the twelve
+vector files, locked. The bench sees a gate that loses a load or loads in the
+wrong cycle, since a register or a tap copy then differs at the ports. A held
+word that differs from memory shows at the ports only where the traffic makes
+the stale and the due samples differ, so the delay line has a testbench of its
+own. Two planted faults of the gates are written for the bench as patches in
+``tests/cases``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - fault
+     - is checked by
+   * - ``cdpc_tb_config_gate_no_reset.patch``
+     - the configuration gates without the core reset term (design review,
+       row 26)
+     - ``core_reset``, core reset alone in mid-traffic with the registers
+       read in the first access after it
+   * - ``cdpc_tb_tap_copy_same_cycle.patch``
+     - the tap-copy gate opened by the TAP load strobe itself, so the copy
+       takes the old tap (design review, row 27)
+     - ``live``, TAP writes on running lanes at their due cycle
+
+The gates themselves are checked inside the design by own tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it checks
+     - planted faults
+   * - held word (``make check-held-word``), a testbench of the delay line
+       and its SRAM
+     - in every cycle that selects a sample, the macro output equals a
+       shadow copy of memory; random DELAY writes at every word phase,
+       within a word and across words, delays 0 and 500, lane stops and
+       starts, resets
+     - no read after a lane restart; a read gate that ignores a DELAY move
+       into the next word
+   * - lane gates (``make check-lane-gates``), a testbench of the top level
+       through its register port
+     - a TAP write to a disabled lane, then the enable; ``reg_rst_n`` in
+       the cycle after a TAP load, then a read-back; TAP writes at exact
+       cycles; core reset alone in mid-traffic; products against the model
+     - the faults of design review rows 26 and 27
+   * - four-state reset simulation (``make check-four-state``)
+     - every configuration register, tap copy and held-word flag is known
+       after reset
+     - the DELAY gates without the reset term; the tap-copy gate without it
+
+The own clock-gating check covers the new gates beside the lane and bank
+gates, their test enable ``scan_en`` included (section Clock gating).
+Mutants of the read-gate enable are checked by the held-word testbench, and
+the SRAM power after gating by sign-off's power on the sustained window,
+with the SRAM clock pins toggling at a quarter of ``clk`` (design review,
+rows 28 and 29).
 
 Rounding-boundary vectors
 -------------------------
@@ -453,7 +523,9 @@ The bad cases in ``tests/cases`` are surviving mutants written as patches
      - ``flush``
 
 ``make check-clock-gating-cases`` runs the first four, and all six are
-registered as sign-off faults. One run takes about 15 s.
+registered as sign-off faults. One run takes about 15 s. Release 3.0's
+gates of the SRAM ports, the configuration registers and the tap copies are
+covered by the same check (section Testbench release 3.0).
 
 Stale SRAM words
 ~~~~~~~~~~~~~~~~
@@ -794,3 +866,8 @@ Weaknesses
 - The stale-words proof covers words that the SRAM held at a reset. That
   samples captured before a lane starts read as zero, the specification's
   rule s >= n0, is checked only by the bench.
+- The held-word invariant (specification, section SRAM ports) is checked by
+  simulation in the held-word testbench, on random DELAY writes, and is not
+  proved.
+- The locked bench cannot see a clock gate that opens more often than it
+  needs to. Only the power figures show it.
