@@ -447,9 +447,9 @@ gated clock.
 - The write port is clocked only in the cycle that writes a complete word,
   every fourth cycle.
 - The read port is clocked only when the due word differs from the word held
-  at the macro output, or when the held word is not valid, which it is after
-  a reset or a lane stop. The macro's read enable stays high, because the
-  SRAM model drives X at an edge without it, so only the clock is gated.
+  at the macro output, or when the held word is not valid, as after a reset or
+  a lane stop. The macro's read enable stays high, because the SRAM model
+  drives X at an edge without it, so only the clock is gated.
 
 The delay line tracks the held word in two registers on the lane clock, loaded
 in every lane cycle (running is EN_k = 1 and R = 0):
@@ -463,9 +463,9 @@ port is clocked in one cycle of four.
 
 The held word is always the word in use, and a word in use is written again
 only at a delay of 508 or more (section Delay line, collision margin), which
-the DELAY clamp at 500 excludes. The held word is therefore always the word
-in memory, and no refresh on a write is built. Such a term could never fire,
-and every mutant of it would survive.
+the DELAY clamp at 500 excludes. The macro output therefore always equals its
+word in memory, and no refresh on a write is built. Such a term could never
+fire, and every mutant of it would survive.
 
 A DELAY write that moves the due sample into another word changes the read
 address, so that word is read in the cycle in which it is due, and the switch
@@ -478,10 +478,10 @@ ENABLE, DELAY_k and TAP_k_j load only on a write, so each sits on the free
 clock behind its own gate. The gate's enable is the register's load enable,
 the core's write strobe and the decoded select, or R, so the register loads at
 the edge that begins the switch cycle s, as a register on the free clock
-would. The strobe and select are formed from flops (the request
-synchronizer, the acknowledge and the captured fields), and R comes from its
-synchronizer, so each enable meets the gate's setup within the cycle. CLIP stays on the free clock, since its set
-path can load it in any cycle.
+would. The strobe and select are formed from flops (the request synchronizer,
+the acknowledge and the captured fields), and R comes from its synchronizer,
+so each enable meets the gate's setup within the cycle. CLIP stays on the free
+clock, since its set path can load it in any cycle.
 
 The tap copy of lane k sits on the lane's gated clock behind a gate whose
 enable is any of the following:
@@ -629,14 +629,14 @@ Clamp status
 
 The status register CLIP at address 0x02 tells software in its bit 0 that a
 DAC code has been limited since it last cleared the bit, so that the digital
-back-off ahead of the block can be set on a live link. The
-set path has one register stage. Four stage flops, one beside each pair of
-branches (0 and 1, 2 and 3, 4 and 5, 6 and 7), take the OR of that pair's
-four clamp selects at the edge that loads the codes, and the CLIP flop takes
-the OR of the four stage flops at the next edge (equation 7). A limited code
-on ``dac_*`` in cycle c is therefore in CLIP from cycle c + 1, and a read
-whose switch cycle s is c + 2 or later returns it, since a read returns the
-register as it stands in cycle s - 1.
+back-off ahead of the block can be set on a live link. The set path has one
+register stage. Four stage flops, one beside each pair of branches (0 and 1, 2
+and 3, 4 and 5, 6 and 7), take the OR of that pair's four clamp selects at the
+edge that loads the codes, and the CLIP flop takes the OR of the four stage
+flops at the next edge (equation 7). A limited code on ``dac_*`` in cycle c is
+therefore in CLIP from cycle c + 1, and a read whose switch cycle s is c + 2
+or later returns it, since a read returns the register as it stands in cycle s
+- 1.
 
 - A write with bit 0 set clears CLIP at its switch cycle, unless a limited
   code was on ``dac_*`` in the cycle before. The set then wins and the bit
@@ -833,40 +833,39 @@ Power grid and IR drop
 The grid runs from the M1 rails, doubled on M2 as in the kit's own grid,
 through straps on M5 to M9. The strap pitch is 2.7 um on M5, 5.4 um on M6 and
 M7 and 10.8 um on M8 and M9, set by the drop estimate at placement. Static IR
-drop is at most 3% per rail (19 mV at 0.63 V), with each SRAM at its
-Liberty power plus 3.6 mW at full load. The 3.6 mW is 3 mW at 1.0 GHz scaled
-to the access rate at 1.2 GHz, or 5.7 mA per macro at 0.63 V. The SRAM's
-Liberty view is typical only, so the load and every drop figure that rests
-on it are estimates. The drop estimate at placement
-takes the same load, so the straps near the SRAM pairs are sized from it. A
-block at the chip level shares this limit with the chip's own grid, since the
-drops add, so the block is built well under it.
+drop is at most 3% per rail (19 mV at 0.63 V), with each SRAM at its Liberty
+power plus 3.6 mW at full load. The 3.6 mW is 3 mW at 1.0 GHz scaled to the
+access rate at 1.2 GHz, or 5.7 mA per macro at 0.63 V. The SRAM's Liberty view
+is typical only, so the load and every drop figure that rests on it are
+estimates. The drop estimate at placement takes the same load, so the straps
+near the SRAM pairs are sized from it. A block at the chip level shares this
+limit with the chip's own grid, since the drops add, so the block is built
+well under it.
 
 Clock tree and Vt
 -----------------
 
 ``clk`` and ``reg_clk`` enter on the north edge, each into a buffer at its
-pin. The tree and the clock gates use LVT cells
-(SLVT on the trunk if needed) through explicit cell lists, with clock wires
-estimated on M5. An RVT tree would take about 365 ps at SS, over the 350 ps
-limit. The SRAM port gates hang on the lane trees with the macro clock pins
-behind them, not on a macro tree of their own. The configuration gates on
-the free clock and the SRAM port and tap-copy gates on the lane clocks add a
-gate level to their branches, and CTS balances gated and free branches, these
-included. Insertion, skew and tree-pin slew are measured again on the
-release 3.0 block. Leaves hold at most 30
-sinks within 40 um, so that every clock pin sees an edge under the kit's
-60 ps. We aim for 300 ps of insertion and 60 ps of skew, and for an edge at
-least 5 ps under 60 ps at every tree pin at SS. Release 1.x left 0.7 ps at the
-bank's leaves, too little for a metal change near them (Nocera-CDPC design
-review, row 17).
+pin. The tree and the clock gates use LVT cells (SLVT on the trunk if needed)
+through explicit cell lists, with clock wires estimated on M5. An RVT tree
+would take about 365 ps at SS, over the 350 ps limit. The SRAM port gates hang
+on the lane trees with the macro clock pins behind them, not on a macro tree
+of their own. The configuration gates on the free clock and the SRAM port and
+tap-copy gates on the lane clocks add a gate level to their branches, and CTS
+balances gated and free branches, these included. Insertion, skew and tree-pin
+slew are measured again on the release 3.0 block. Leaves hold at most 30 sinks
+within 40 um, so that every clock pin sees an edge under the kit's 60 ps. We
+aim for 300 ps of insertion and 60 ps of skew, and for an edge at least 5 ps
+under 60 ps at every tree pin at SS. Release 1.x left 0.7 ps at the bank's
+leaves, too little for a metal change near them (Nocera-CDPC design review,
+row 17).
 
 We measure insertion as the late arrival at the latest register, SRAM or
 clock-gate clock pin of a clock, and skew as the spread of the mean of early
 and late arrival over its register and SRAM clock pins, where the 5% derates
-cancel. In idle only the ungated free-clock registers are clocked. Their skew is
-judged alone, because a gate's own clock pin leads the registers behind it by
-the gated branch's delay, but the gates count towards insertion.
+cancel. In idle only the ungated free-clock registers are clocked. Their skew
+is judged alone, because a gate's own clock pin leads the registers behind it
+by the gated branch's delay, but the gates count towards insertion.
 
 Synthesis maps RVT first (flops and clock buffers), with LVT and SLVT
 available for timing repair. After timing closes, a recovery stage swaps cells
