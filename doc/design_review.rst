@@ -301,11 +301,11 @@ The release 3.0 part of the plan, the clock gates of the SRAM ports, the
 configuration registers and the tap copies, was reviewed once by a reviewer
 with no part in it, who was given only the requirements and the plan. Four
 findings were shown and the plan was fixed, rows 26 to 29 (the review's
-findings 18 to 21). The review walked
-the held-word read through DELAY writes at all four word phases, within a
-word and across words, at delays 0 and 500, and through a lane stop and
-restart, and found the switch cycles kept. The count of gated flops (552),
-the 63.8 mW goal and the idle limits were worked again and hold.
+findings 18 to 21). The review walked the held-word read through DELAY
+writes at all four word phases, within a word and across words, at delays 0
+and 500, and through a lane stop and restart, and found the switch cycles
+kept. The count of gated flops (552), the 63.8 mW goal and the idle limits
+were worked again and hold.
 
 .. list-table::
    :header-rows: 1
