@@ -132,10 +132,10 @@ $(eval $(call views_of,$(FLOW_DIR),$(VIEWS_DIR)))
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
 # SIGN-OFF
-# Both the sign-off run and the project's own checks run, and either failing fails the target. The run targets have no
-# prerequisites, so that make signoff can build everything first and then run the two levels side by side.
+# Both the sign-off run and the project's own checks run, and either failing fails the target. The run target has no
+# prerequisites, so that the checks can run again on a built tree.
 .PHONY: signoff-cdpc signoff-cdpc-run
-signoff-cdpc: $(FLOW_DIR)/final.gds $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+signoff signoff-cdpc: $(FLOW_DIR)/final.gds $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@$(MAKE) --no-print-directory signoff-cdpc-run
 
 signoff-cdpc-run:
@@ -169,17 +169,4 @@ include tests/tests.mk
 
 include tests/own_checks.mk
 
-include eco/eco2.mk
-
-# SIGN-OFF OF BOTH LEVELS
-# Release 2.0.1 and the release 2.1 ECO on its database. Both levels' inputs are built first, one make at a time, since
-# the stamps of the flow are shared; the sign-off runs and own checks then run side by side, the base level's output
-# going to its log, printed after. The target fails if either level fails.
-signoff: $(FLOW_DIR)/final.gds $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(ECO2_INPUTS)
-	@mkdir -p build/logs
-	@status=0; \
-	  $(MAKE) --no-print-directory signoff-cdpc-run > build/logs/signoff-cdpc.log 2>&1 & base=$$!; \
-	  $(MAKE) --no-print-directory eco2-signoff-run || status=1; \
-	  wait $$base || status=1; \
-	  cat build/logs/signoff-cdpc.log; \
-	  exit $$status
+-include tests/units.mk

@@ -1,8 +1,8 @@
 # TESTS
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
-# The release 2.1 step runs beside the flow, whose synthesis holds a single thread for minutes.
-CI_STEPS = model vectors function gating flow+eco2 early floorplan
+# The RTL's own tests run beside the flow, whose synthesis holds a single thread for minutes.
+CI_STEPS = model vectors function gating+flow early floorplan
 
 .PHONY: ci $(addprefix ci-,$(subst +, ,$(CI_STEPS)))
 
@@ -28,26 +28,9 @@ ci-vectors:
 ci-function:
 	signoff run signoff/cdpc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# RELEASE 2.1
-# The patched copy's model self-test, and its bench through mutants. The copy's model writes the copy's vector files,
-# whose lines must keep every sample and code of release 2.0.1's files and only add the clamp flag. The sign-off run
-# takes fewer jobs, so that with the flow's eight threads beside it the two stay within the machine.
-ECO2_CI_JOBS ?= 6
-ci-eco2: eco2-source
-	cd $(ECO2_SRC) && $(PYTHON) model/test_model.py
-	@for file in tests/cases/model_*.hex; do \
-	  diff -q <(grep -v '^//' $$file) <(grep -v '^//' $(ECO2_SRC)/$$file | cut -d' ' -f1-6) > /dev/null \
-	    || { echo "$$file: the patched model changes a sample or a code"; exit 1; }; \
-	  grep -v '^//' $(ECO2_SRC)/$$file | awk 'NF != 7 || ($$7 != 0 && $$7 != 1) { exit 1 }' \
-	    || { echo "$(ECO2_SRC)/$$file: a line without its clamp flag"; exit 1; }; \
-	done
-	@echo "the patched model's vectors keep release 2.0.1's samples and codes and add the clamp flag"
-	signoff run signoff/cdpc_eco2.toml --only lock,design,bench,coverage,mutants -j $(ECO2_CI_JOBS) \
-	  --out build/signoff/function-eco2
-
 # OWN TESTS OF THE RTL
-ci-gating: check-clock-gating check-clock-gating-cases check-stale-words check-stale-words-cases \
-  check-register-port check-register-port-cases check-reset-mutant check-reset-mutant-cases
+ci-gating: check-clock-gating check-clock-gating-cases check-four-state check-four-state-cases check-stale-words \
+  check-stale-words-cases check-register-port check-register-port-cases check-reset-mutant check-reset-mutant-cases
 
 # MUTANT 106
 .PHONY: check-reset-mutant check-reset-mutant-cases
