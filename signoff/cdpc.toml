@@ -90,6 +90,22 @@ fails = "bench"
 patch = "tests/cases/cdpc_tb_enable_late.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/cases/cdpc_tb_clip_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/cdpc_tb_clip_not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/cdpc_tb_clip_old_id.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/cdpc_tb_clip_stage_branch.patch"
+fails = "bench"
+
 # EXTRA BENCH
 # reg_clk runs at its own 5.0 ns here, asynchronous to clk.
 [[extra_bench]]
