@@ -9,7 +9,7 @@ VIEWS_DIR ?= build/views
 # After an ECO, the list of the spares that it wired
 SPARES_USED ?=
 # Version field of the ID register, in hex
-ID_VERSION ?= 01
+ID_VERSION ?= 02
 
 .PHONY: own-checks own-checks-cases
 .PHONY: check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-clock-gating
@@ -91,6 +91,8 @@ check-scan-shift-cases:
 
 check-four-state-cases:
 	$(call expect_failure,four_state_rdata_reset,tests/four_state/check.sh $(CHECKS_DIR)/four_state_rdata_reset tests/cases/four_state_rdata_reset.patch,csr_rdata:)
+	$(call expect_failure,four_state_delay_gate_reset,tests/four_state/check.sh $(CHECKS_DIR)/four_state_delay_gate_reset tests/cases/four_state_delay_gate_reset.patch,config: DELAY_0)
+	$(call expect_failure,four_state_copy_gate_reset,tests/four_state/check.sh $(CHECKS_DIR)/four_state_copy_gate_reset tests/cases/four_state_copy_gate_reset.patch,tap_copy: lane 0)
 
 check-clock-tree-cases:
 	$(call expect_failure,clock_tree_detour,tests/clock_tree/check.sh $(CHECK_ODB) $(CHECKS_DIR)/clock_tree_detour $(CHECK_PARASITICS) tests/cases/clock_tree_detour.tcl,skew: clk)

@@ -2,7 +2,7 @@
 set -eo pipefail
 work=$1
 patch=${2:-}
-version=${ID_VERSION:-01}
+version=${ID_VERSION:-02}
 trap 'echo "FAIL run: line $LINENO exited $?"; echo "RESULT four_state FAIL"' ERR
 rm -rf $work/rtl
 mkdir -p $work/rtl
@@ -27,7 +27,7 @@ done
 # VERDICT
 cycles=$(sed -n 's/^four-state: \([0-9]*\) clk cycles.*/\1/p' $work/reset_3.log)
 if [ "$passed" -eq 3 ]; then
-  echo "RESULT four_state PASS taps 2-4 cycles_after_reset ${cycles:-0} unknown_outputs 0"
+  echo "RESULT four_state PASS taps 2-4 cycles_after_reset ${cycles:-0} unknown_outputs 0 unknown_state 0"
 else
   echo "RESULT four_state FAIL taps_passed $passed of 3"
   exit 1

@@ -116,6 +116,72 @@ module reset_tb;
       end
     end
 
+  // STATE
+  // The configuration registers, the tap copies and the held-word flags must be known from the release of rst_n on.
+  // The held word has no reset of its own, but it follows the reset position and delay three edges later, well inside
+  // the shortest core reset, and an unknown word would reach the SRAM read gate's enable in a netlist simulation.
+  localparam TAPS = `TAPS;
+
+  wire [16*TAPS-1:0] tap_copy [0:3];
+  wire [3:0]         held_valid = {dut.u_lane3.u_delay_line.held_valid, dut.u_lane2.u_delay_line.held_valid,
+                                   dut.u_lane1.u_delay_line.held_valid, dut.u_lane0.u_delay_line.held_valid};
+  wire [6:0]         held_word [0:3];
+
+  assign tap_copy[0] = dut.u_lane0.u_fir.tap_copy;
+  assign tap_copy[1] = dut.u_lane1.u_fir.tap_copy;
+  assign tap_copy[2] = dut.u_lane2.u_fir.tap_copy;
+  assign tap_copy[3] = dut.u_lane3.u_fir.tap_copy;
+  assign held_word[0] = dut.u_lane0.u_delay_line.held_word;
+  assign held_word[1] = dut.u_lane1.u_delay_line.held_word;
+  assign held_word[2] = dut.u_lane2.u_delay_line.held_word;
+  assign held_word[3] = dut.u_lane3.u_delay_line.held_word;
+
+  integer unknown_config = 0;
+  integer unknown_copy = 0;
+  integer unknown_held = 0;
+  integer k;
+  integer j;
+
+  always @(negedge clk)
+    if (core_checked) begin
+      if (^dut.u_config.enable === 1'bx) begin
+        if (unknown_config == 0)
+          $display("FAIL config: ENABLE %b at %0.3f ns, clk cycle %0d", dut.u_config.enable, $realtime, core_cycle);
+        unknown_config = unknown_config + 1;
+      end
+      if (^dut.u_config.clip === 1'bx) begin
+        if (unknown_config == 0)
+          $display("FAIL config: CLIP %b at %0.3f ns, clk cycle %0d", dut.u_config.clip, $realtime, core_cycle);
+        unknown_config = unknown_config + 1;
+      end
+      for (k = 0; k < 4; k = k + 1) begin
+        if (^dut.u_config.delay[9*k+:9] === 1'bx) begin
+          if (unknown_config == 0)
+            $display("FAIL config: DELAY_%0d %h at %0.3f ns, clk cycle %0d", k, dut.u_config.delay[9*k+:9], $realtime,
+              core_cycle);
+          unknown_config = unknown_config + 1;
+        end
+        for (j = 0; j < TAPS; j = j + 1)
+          if (^dut.u_config.taps[16*(TAPS*k+j)+:16] === 1'bx) begin
+            if (unknown_config == 0)
+              $display("FAIL config: TAP_%0d_%0d %h at %0.3f ns, clk cycle %0d", k, j,
+                dut.u_config.taps[16*(TAPS*k+j)+:16], $realtime, core_cycle);
+            unknown_config = unknown_config + 1;
+          end
+        if (^tap_copy[k] === 1'bx) begin
+          if (unknown_copy == 0)
+            $display("FAIL tap_copy: lane %0d %h at %0.3f ns, clk cycle %0d", k, tap_copy[k], $realtime, core_cycle);
+          unknown_copy = unknown_copy + 1;
+        end
+        if (^{held_valid[k], held_word[k]} === 1'bx) begin
+          if (unknown_held == 0)
+            $display("FAIL held_word: lane %0d held_valid %b held_word %h at %0.3f ns, clk cycle %0d", k, held_valid[k],
+              held_word[k], $realtime, core_cycle);
+          unknown_held = unknown_held + 1;
+        end
+      end
+    end
+
   // STIMULUS
   // The requester holds its fields only while it requests; between accesses they are unknown.
   task access(input write, input [5:0] address, input [31:0] data, output [31:0] read_data);
@@ -215,10 +281,13 @@ module reset_tb;
       failures = failures + 1;
     end
     failures = failures + unknown_valid + unknown_data + unknown_ack + unknown_rdata + nonzero_data;
+    failures = failures + unknown_config + unknown_copy + unknown_held;
     $display("four-state: %0d clk cycles after reset, %0d with DAC samples; unknown dac_valid %0d, dac data %0d, csr_ack %0d, csr_rdata %0d; nonzero idle %0d",
       core_cycle - CORE_RESET_CYCLES, active_data, unknown_valid, unknown_data, unknown_ack, unknown_rdata, nonzero_data);
+    $display("four-state: unknown in clk cycles, configuration %0d, tap copies %0d, held words %0d", unknown_config,
+      unknown_copy, unknown_held);
     if (failures == 0)
-      $display("PASS taps%0d: outputs known after reset", `TAPS);
+      $display("PASS taps%0d: outputs and state known after reset", `TAPS);
     else
       $display("FAIL taps%0d: %0d failures", `TAPS, failures);
     $finish;
