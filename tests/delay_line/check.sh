@@ -4,9 +4,8 @@ work=$1
 patch=${2:-}
 trap 'echo "FAIL run: line $LINENO exited $?"; echo "RESULT stale_words FAIL"' ERR
 rm -rf $work
-mkdir -p $work/rtl $work/tb $work/tests/delay_line
-cp rtl/cdpc_delay_line.v rtl/cdpc_sram.v $work/rtl/
-cp tb/fakeregfile_128x64.v $work/tb/
+mkdir -p $work/rtl $work/tests/delay_line
+cp rtl/cdpc_delay_line.v $work/rtl/
 cp tests/delay_line/stale_words.sv tests/delay_line/stale_words.sby $work/tests/delay_line/
 if [ -n "$patch" ]; then
   patch -p1 -d $work < $patch
