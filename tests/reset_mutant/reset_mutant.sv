@@ -6,6 +6,7 @@ module reset_mutant_pair #(
   input                enable,
   input [8:0]          delay,
   input [16*TAPS-1:0]  taps,
+  input                tap_write,
   input                sample_valid,
   input [7:0]          sample_i,
   input [7:0]          sample_q,
@@ -24,10 +25,12 @@ module reset_mutant_pair #(
     .TAPS(TAPS)
   ) original (
     .clock(clock),
+    .test_enable(1'b0),
     .reset(reset),
     .enable(enable),
     .delay(delay),
     .taps(taps),
+    .tap_write(tap_write),
     .sample_valid(sample_valid),
     .sample_i(sample_i),
     .sample_q(sample_q),
@@ -39,10 +42,12 @@ module reset_mutant_pair #(
     .TAPS(TAPS)
   ) mutant (
     .clock(clock),
+    .test_enable(1'b0),
     .reset(reset),
     .enable(enable),
     .delay(delay),
     .taps(taps),
+    .tap_write(tap_write),
     .sample_valid(sample_valid),
     .sample_i(sample_i),
     .sample_q(sample_q),
@@ -58,7 +63,8 @@ module reset_mutant_pair #(
   wire same_line = `SAME(u_delay_line.position) && `SAME(u_delay_line.gather) &&
     `SAME(u_delay_line.delay_copy) && `SAME(u_delay_line.read_word) && `SAME(u_delay_line.read_offset) &&
     `SAME(u_delay_line.select_offset) && `SAME(u_delay_line.fill) && `SAME(u_delay_line.read_ready) &&
-    `SAME(u_delay_line.select_ready) && `SAME(u_delay_line.delayed_i) && `SAME(u_delay_line.delayed_q);
+    `SAME(u_delay_line.select_ready) && `SAME(u_delay_line.delayed_i) && `SAME(u_delay_line.delayed_q) &&
+    `SAME(u_delay_line.held_word) && `SAME(u_delay_line.held_valid) && `SAME(u_delay_line.read_data);
 
   wire [TAPS-1:0] same_products;
 
@@ -70,7 +76,8 @@ module reset_mutant_pair #(
     end
   endgenerate
 
-  wire same_fir = `SAME(u_fir.tap_copy) && `SAME(u_fir.history) && (&same_products) &&
+  wire same_fir = `SAME(u_fir.tap_loaded) && `SAME(u_fir.was_enabled) && `SAME(u_fir.tap_copy) &&
+    `SAME(u_fir.history) && (&same_products) &&
     `SAME(u_fir.component[0].sum) && `SAME(u_fir.component[0].carry) &&
     `SAME(u_fir.component[0].fraction_carry) && `SAME(u_fir.component[0].half) &&
     `SAME(u_fir.component[0].above_half) && `SAME(u_fir.component[0].lane) &&
@@ -82,14 +89,15 @@ module reset_mutant_pair #(
     `SAME(transport_i) && `SAME(transport_q) && same_fir;
 
   // SRAM
-  // The read data is free in every cycle and the same in both copies. That is sound while both write the
-  // same words to the same addresses and read the same address, which same_ports states.
+  // A read returns a free word, the same in both copies. That is sound while both write the same words to the same
+  // addresses and read the same address, which same_ports states. A copy that holds its word instead of reading
+  // keeps an older free word, which is all that the other copy's read of the same address can be compared with.
   assign same_ports = `SAME(u_delay_line.write_enable) && `SAME(u_delay_line.position[8:2]) &&
     `SAME(u_delay_line.sample_i) && `SAME(u_delay_line.sample_q) && `SAME(u_delay_line.gather) &&
     `SAME(u_delay_line.read_word);
 
   always @*
-    assume (`SAME(u_delay_line.read_data));
+    assume (`SAME(u_delay_line.u_sram.fresh));
 
 endmodule
 
@@ -103,6 +111,7 @@ module reset_mutant_step #(
   input                enable,
   input [8:0]          delay,
   input [16*TAPS-1:0]  taps,
+  input                tap_write,
   input                sample_valid,
   input [7:0]          sample_i,
   input [7:0]          sample_q
@@ -120,6 +129,7 @@ module reset_mutant_step #(
     .enable(enable),
     .delay(delay),
     .taps(taps),
+    .tap_write(tap_write),
     .sample_valid(sample_valid),
     .sample_i(sample_i),
     .sample_q(sample_q),
@@ -154,6 +164,7 @@ module reset_mutant_window #(
   input                enable,
   input [8:0]          delay,
   input [16*TAPS-1:0]  taps,
+  input                tap_write,
   input                sample_valid,
   input [7:0]          sample_i,
   input [7:0]          sample_q
@@ -171,6 +182,7 @@ module reset_mutant_window #(
     .enable(enable),
     .delay(delay),
     .taps(taps),
+    .tap_write(tap_write),
     .sample_valid(sample_valid),
     .sample_i(sample_i),
     .sample_q(sample_q),
@@ -214,6 +226,7 @@ module reset_mutant_proof #(
   input                enable,
   input [8:0]          delay,
   input [16*TAPS-1:0]  taps,
+  input                tap_write,
   input                sample_valid,
   input [7:0]          sample_i,
   input [7:0]          sample_q
@@ -231,6 +244,7 @@ module reset_mutant_proof #(
     .enable(enable),
     .delay(delay),
     .taps(taps),
+    .tap_write(tap_write),
     .sample_valid(sample_valid),
     .sample_i(sample_i),
     .sample_q(sample_q),
