@@ -52,6 +52,26 @@ command = "make check-clock-gating"
 says = "FAIL flush: lane 1 passed"
 
 [[fault]]
+patch = "tests/cases/clock_gating_sram_test_enable.patch"
+command = "make check-clock-gating"
+says = "FAIL scan_open: sram 0 write"
+
+[[fault]]
+patch = "tests/cases/clock_gating_config_test_enable.patch"
+command = "make check-clock-gating"
+says = "FAIL scan_open: ENABLE"
+
+[[fault]]
+patch = "tests/cases/clock_gating_sram_read_open.patch"
+command = "make check-clock-gating"
+says = "FAIL full_rate: sram 0 read"
+
+[[fault]]
+patch = "tests/cases/clock_gating_copy_early.patch"
+command = "make check-clock-gating"
+says = "FAIL tap_copy: copy 0"
+
+[[fault]]
 patch = "tests/cases/register_port_write_data_bit26.patch"
 command = "make check-register-port"
 says = "FAIL write_bits: register 18 reads 00000000"

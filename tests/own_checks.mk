@@ -122,6 +122,10 @@ check-clock-gating-cases:
 	$(call expect_failure,clock_gating_lane_enable,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_lane_enable tests/cases/clock_gating_lane_enable.patch,lane_enable: lane 1)
 	$(call expect_failure,clock_gating_enable_or_reset,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_enable_or_reset tests/cases/clock_gating_enable_or_reset.patch,lane_enable: lane 0)
 	$(call expect_failure,lane_flush_bit3,tests/clock_gating/check.sh $(CHECKS_DIR)/lane_flush_bit3 tests/cases/lane_flush_bit3.patch,flush: lane 1 passed)
+	$(call expect_failure,clock_gating_sram_test_enable,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_sram_test_enable tests/cases/clock_gating_sram_test_enable.patch,scan_open: sram 0 write)
+	$(call expect_failure,clock_gating_config_test_enable,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_config_test_enable tests/cases/clock_gating_config_test_enable.patch,scan_open: ENABLE)
+	$(call expect_failure,clock_gating_sram_read_open,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_sram_read_open tests/cases/clock_gating_sram_read_open.patch,full_rate: sram 0 read)
+	$(call expect_failure,clock_gating_copy_early,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_copy_early tests/cases/clock_gating_copy_early.patch,tap_copy: copy 0)
 
 check-stale-words-cases:
 	$(call expect_failure,stale_words_fill_reset,tests/delay_line/check.sh $(CHECKS_DIR)/stale_words_fill_reset tests/cases/stale_words_fill_reset.patch,stale_words:)

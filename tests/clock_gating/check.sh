@@ -25,8 +25,9 @@ done
 
 # VERDICT
 measured=$(sed -n 's/^clock gating: \([0-9]*\) clk cycles, \([0-9]*\) lane and \([0-9]*\) bank.*/\2 \3/p' $work/gating_4.log)
+full_rate=$(sed -n 's/^PASS full_rate: in \([0-9]*\) cycles at full rate, \([0-9]*\) edges on each SRAM port.*/\2 \1/p' $work/gating_4.log)
 if [ "$passed" -eq 3 ]; then
-  echo "RESULT clock_gating PASS taps 2-4 flush_edges 16 drain_edges 16 disables_measured ${measured:-0 0}"
+  echo "RESULT clock_gating PASS taps 2-4 flush_edges 16 drain_edges 16 disables_measured ${measured:-0 0} sram_port_edges ${full_rate:-0 0}"
 else
   echo "RESULT clock_gating FAIL taps_passed $passed of 3"
   exit 1
