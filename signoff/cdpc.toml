@@ -72,6 +72,11 @@ command = "make check-clock-gating"
 says = "FAIL tap_copy: copy 0"
 
 [[fault]]
+patch = "tests/cases/clock_gating_held_valid.patch"
+command = "make check-clock-gating"
+says = "FAIL sram_read: sram 0 read"
+
+[[fault]]
 patch = "tests/cases/register_port_write_data_bit26.patch"
 command = "make check-register-port"
 says = "FAIL write_bits: register 18 reads 00000000"

@@ -126,6 +126,7 @@ check-clock-gating-cases:
 	$(call expect_failure,clock_gating_config_test_enable,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_config_test_enable tests/cases/clock_gating_config_test_enable.patch,scan_open: ENABLE)
 	$(call expect_failure,clock_gating_sram_read_open,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_sram_read_open tests/cases/clock_gating_sram_read_open.patch,full_rate: sram 0 read)
 	$(call expect_failure,clock_gating_copy_early,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_copy_early tests/cases/clock_gating_copy_early.patch,tap_copy: copy 0)
+	$(call expect_failure,clock_gating_held_valid,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_held_valid tests/cases/clock_gating_held_valid.patch,sram_read: sram 0 read)
 
 check-stale-words-cases:
 	$(call expect_failure,stale_words_fill_reset,tests/delay_line/check.sh $(CHECKS_DIR)/stale_words_fill_reset tests/cases/stale_words_fill_reset.patch,stale_words:)
