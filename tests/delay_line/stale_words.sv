@@ -103,6 +103,14 @@ module stale_check (
     if (started) begin
       assert (age == 0 || age > fill || written);
       assert (!(running && select_ready && stale_read));
+    end
+  end
+
+  // HELD WORD
+  // Invariants for the induction. A read at the edge that writes its word returns the old word; with the word held,
+  // that happens only at word 0 in the first cycle after a reset, while the fill count still equals the position.
+  always @* begin
+    if (started) begin
       assert (delay_copy <= 9'd500);
       assert (!held_valid || held_word == last_read);
       assert (!stale_read || last_read == word);
