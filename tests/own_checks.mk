@@ -9,7 +9,7 @@ VIEWS_DIR ?= build/views
 # After an ECO, the list of the spares that it wired
 SPARES_USED ?=
 # Version field of the ID register, in hex
-ID_VERSION ?= 01
+ID_VERSION ?= 02
 
 .PHONY: own-checks own-checks-cases
 .PHONY: check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-clock-gating
@@ -91,6 +91,8 @@ check-scan-shift-cases:
 
 check-four-state-cases:
 	$(call expect_failure,four_state_rdata_reset,tests/four_state/check.sh $(CHECKS_DIR)/four_state_rdata_reset tests/cases/four_state_rdata_reset.patch,csr_rdata:)
+	$(call expect_failure,four_state_delay_gate_reset,tests/four_state/check.sh $(CHECKS_DIR)/four_state_delay_gate_reset tests/cases/four_state_delay_gate_reset.patch,config: DELAY_0)
+	$(call expect_failure,four_state_copy_gate_reset,tests/four_state/check.sh $(CHECKS_DIR)/four_state_copy_gate_reset tests/cases/four_state_copy_gate_reset.patch,tap_copy: lane 0)
 
 check-clock-tree-cases:
 	$(call expect_failure,clock_tree_detour,tests/clock_tree/check.sh $(CHECK_ODB) $(CHECKS_DIR)/clock_tree_detour $(CHECK_PARASITICS) tests/cases/clock_tree_detour.tcl,skew: clk)
@@ -120,6 +122,11 @@ check-clock-gating-cases:
 	$(call expect_failure,clock_gating_lane_enable,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_lane_enable tests/cases/clock_gating_lane_enable.patch,lane_enable: lane 1)
 	$(call expect_failure,clock_gating_enable_or_reset,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_enable_or_reset tests/cases/clock_gating_enable_or_reset.patch,lane_enable: lane 0)
 	$(call expect_failure,lane_flush_bit3,tests/clock_gating/check.sh $(CHECKS_DIR)/lane_flush_bit3 tests/cases/lane_flush_bit3.patch,flush: lane 1 passed)
+	$(call expect_failure,clock_gating_sram_test_enable,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_sram_test_enable tests/cases/clock_gating_sram_test_enable.patch,scan_open: sram 0 write)
+	$(call expect_failure,clock_gating_config_test_enable,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_config_test_enable tests/cases/clock_gating_config_test_enable.patch,scan_open: ENABLE)
+	$(call expect_failure,clock_gating_sram_read_open,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_sram_read_open tests/cases/clock_gating_sram_read_open.patch,full_rate: sram 0 read)
+	$(call expect_failure,clock_gating_copy_early,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_copy_early tests/cases/clock_gating_copy_early.patch,tap_copy: copy 0)
+	$(call expect_failure,clock_gating_held_valid,tests/clock_gating/check.sh $(CHECKS_DIR)/clock_gating_held_valid tests/cases/clock_gating_held_valid.patch,sram_read: sram 0 read)
 
 check-stale-words-cases:
 	$(call expect_failure,stale_words_fill_reset,tests/delay_line/check.sh $(CHECKS_DIR)/stale_words_fill_reset tests/cases/stale_words_fill_reset.patch,stale_words:)
