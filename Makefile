@@ -169,4 +169,4 @@ include tests/tests.mk
 
 include tests/own_checks.mk
 
--include tests/units.mk
+include tests/units.mk

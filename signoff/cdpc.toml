@@ -106,6 +106,26 @@ patch = "tests/cases/reset_mutant_lane_unheld.patch"
 command = "make check-reset-mutant"
 says = "FAIL window: outputs"
 
+[[fault]]
+patch = "tests/cases/held_word_valid_through_stop.patch"
+command = "make check-held-word"
+says = "FAIL first_read:"
+
+[[fault]]
+patch = "tests/cases/held_word_offset_gate.patch"
+command = "make check-held-word"
+says = "FAIL due_word:"
+
+[[fault]]
+patch = "tests/cases/lane_gates_no_first_enable.patch"
+command = "make check-lane-gates"
+says = "FAIL disabled_write: lane 0 started"
+
+[[fault]]
+patch = "tests/cases/lane_gates_tap_gate_no_reset.patch"
+command = "make check-lane-gates"
+says = "FAIL reset_copy: lane 0"
+
 # BENCH AGAINST PLANTED FAULTS
 [[fault]]
 patch = "tests/cases/cdpc_tb_tap_copy_late.patch"
@@ -129,6 +149,14 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/cdpc_tb_clip_stage_branch.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/cdpc_tb_config_gate_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/cdpc_tb_tap_copy_same_cycle.patch"
 fails = "bench"
 
 # EXTRA BENCH

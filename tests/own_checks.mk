@@ -66,7 +66,7 @@ check-views:
 
 # All of them run even when one fails, so that one table holds every result; the target fails afterwards.
 OWN_CHECKS = check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-ir-drop \
-  check-clock-gating check-stale-words check-spare-cells check-views
+  check-clock-gating check-stale-words check-held-word check-lane-gates check-spare-cells check-views
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(OWN_CHECKS_MK) $$check || failed="$$failed $$check"; done; \
 	  { echo "database $(CHECK_ODB)"; grep -h "^RESULT" $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/logs/$(subst -,_,$(check:check-%=%)).log); } \

@@ -30,7 +30,8 @@ ci-function:
 
 # OWN TESTS OF THE RTL
 ci-gating: check-clock-gating check-clock-gating-cases check-four-state check-four-state-cases check-stale-words \
-  check-stale-words-cases check-register-port check-register-port-cases check-reset-mutant check-reset-mutant-cases
+  check-stale-words-cases check-register-port check-register-port-cases check-reset-mutant check-reset-mutant-cases \
+  check-held-word check-held-word-cases check-lane-gates check-lane-gates-cases
 
 # MUTANT 106
 .PHONY: check-reset-mutant check-reset-mutant-cases
