@@ -170,3 +170,9 @@ include tests/tests.mk
 include tests/own_checks.mk
 
 include tests/units.mk
+
+# POWER BREAKDOWN
+# Sign-off's power by group and for the largest instances, from its instance table.
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) flow/power_breakdown.py build/signoff/cdpc/power/instances.tsv

@@ -123,10 +123,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A gate behind another gate (the SRAM ports' and the tap copies' behind their lane's) stops with it in idle.
 set gate_pins {}
 if {$mode eq "idle"} {
   foreach gate $gates {
-    lappend gate_pins [get_pins $gate/CLK]
+    if {![lindex [clock_source [[$block findInst $gate] findITerm CLK]] 1]} {
+      lappend gate_pins [get_pins $gate/CLK]
+    }
   }
 }
 
