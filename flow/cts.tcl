@@ -94,21 +94,34 @@ proc nearest_leaf {root point} {
   return $best
 }
 
-# Both gates of an SRAM are fed from the net that feeds the leaf nearest the macro's clock pins, and stand at the pins.
+# Both gates of an SRAM are fed one level above the leaf nearest the macro's clock pins, and each drives its pin
+# through a buffer of the leaves' strength: a gate alone left a 63 ps edge at the pin at SS. The gate and its buffer
+# then take the place of a leaf buffer, so the macro is clocked with its lane's registers.
 dict for {inst pins} $sram_gates {
   set point [centre [[$inst findITerm wclk] getBBox]]
   set leaf [nearest_leaf [lindex [dict get $pins wclk] 1] $point]
   set leaf_driver [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
   set feed [[$leaf_driver findITerm A] getNet]
+  set feed_driver [lindex [lmap iterm [$feed getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+  if {$feed_driver ne "" && [string match BUF* [[$feed_driver getMaster] getName]]} {
+    set feed [[$feed_driver findITerm A] getNet]
+  }
 
   set macro_box [$inst getBBox]
-  set x [expr {[lindex $point 0] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - [dbu 3.0] : [$macro_box xMax] + [dbu 1.0]}]
+  set west [expr {[lindex $point 0] < ([$macro_box xMin] + [$macro_box xMax]) / 2}]
+  set x [expr {$west ? [$macro_box xMin] - [dbu 2.0] : [$macro_box xMax] + [dbu 1.0]}]
+  set gate_x [expr {$west ? $x - [dbu 3.0] : $x + [dbu 2.0]}]
   dict for {pin entry} $pins {
     set gate [lindex $entry 0]
     [$gate findITerm CLK] connect $feed
-    $gate setLocation $x [lindex $point 1]
+    $gate setLocation $gate_x [lindex $point 1]
     $gate setPlacementStatus PLACED
-    puts "[$inst getName]/$pin clocked by [$gate getName] from [$feed getName]"
+    set name [string map {. _} [$inst getName]]_$pin
+    insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $clock_sram_buffer -buffer_name clkbuf_$name \
+      -net_name clknet_$name -location [list [microns $x] [microns [lindex $point 1]]]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    [[$inst findITerm $pin] getNet] setSigType CLOCK
+    puts "[$inst getName]/$pin clocked by [$gate getName] and clkbuf_$name from [$feed getName]"
   }
 }
 

@@ -58,6 +58,8 @@ if {$mode eq "shift"} {
     }
   }
   set_case_analysis 1 $shift_enables
+  # A gate's test pin can share its net with scan flops, and the case value then reaches it too, which passes no edge.
+  set_case_analysis 0 [lmap gate $gates { get_pins $gate/SE }]
 }
 set_propagated_clock [all_clocks]
 
