@@ -68,7 +68,7 @@ check-views:
 OWN_CHECKS = check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-ir-drop \
   check-clock-gating check-stale-words check-held-word check-lane-gates check-spare-cells check-views
 own-checks:
-	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(OWN_CHECKS_MK) $$check || failed="$$failed $$check"; done; \
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(OWN_CHECKS_MK) -f tests/units.mk $$check || failed="$$failed $$check"; done; \
 	  { echo "database $(CHECK_ODB)"; grep -h "^RESULT" $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/logs/$(subst -,_,$(check:check-%=%)).log); } \
 	    > $(CHECKS_DIR)/results.txt || true; \
 	  cat $(CHECKS_DIR)/results.txt; \
@@ -136,5 +136,5 @@ check-views-cases:
 
 OWN_CASES = $(addsuffix -cases,$(OWN_CHECKS))
 own-checks-cases:
-	@failed=""; for cases in $(OWN_CASES); do $(MAKE) --no-print-directory -f $(OWN_CHECKS_MK) $$cases || failed="$$failed $$cases"; done; \
+	@failed=""; for cases in $(OWN_CASES); do $(MAKE) --no-print-directory -f $(OWN_CHECKS_MK) -f tests/units.mk $$cases || failed="$$failed $$cases"; done; \
 	  if [ -n "$$failed" ]; then echo "bad cases not caught:$$failed"; exit 1; fi
