@@ -8,15 +8,73 @@ nothing inside. The ports and registers are tabled in the Nocera-CDPC
 interface notes, and the behaviour behind them is in the Nocera-CDPC
 specification.
 
-These notes describe release 2.0.1, the 1.2 GHz grade, and release 2.1,
-which adds the clamp status register to it in metal only (next section).
-Every figure names the run that made it. Release 2.0.1 has release 2.0's layout, the database of run
-F4. Run F5 signs it off in the working checkout with SIGNOFF PASS, in
-``func`` and ``shift`` mode, and the project's own checks pass on it. Run R4
-rebuilds it from a clean clone of commit 0883cf1 (tag v2.0.1) with ``make
-signoff`` and gives the same verdict and figures.
-Releases 1.0 and 1.1 ran at 1.0 GHz and are rebuilt from their own commits
-(381ea4c and 4b3c6e1) with ``make signoff``.
+These notes describe release 3.0, the 1.2 GHz grade with release 2.1's
+function and clock gates that cut its full-load power, and the releases
+before it where they differ. Every figure names the run that made it.
+Release 3.0 is commit 5b2c093, whose design inputs are those of commit
+479568b, built and signed off by run R6 from a clean clone with ``make``. Release 2.1 (commit 6cfe5df, tag v2.1) added the clamp
+status register to release 2.0.1 in metal only, and release 2.0.1 (commit
+0883cf1) has release 2.0's layout. Each is rebuilt from a clean checkout of
+its commit with ``make signoff``. Releases 1.0 and 1.1 ran at 1.0 GHz and are
+rebuilt from their own commits (381ea4c and 4b3c6e1) the same way.
+
+Release 3.0's figures are in the next section, in section Power and in the
+README's table of targets. Where the sections from Outline and pins to Views
+give a figure with its run, the figure is that run's (release 2.0.1's layout)
+and was not measured again on release 3.0's layout.
+
+Changes for integration in release 3.0
+--------------------------------------
+
+Release 3.0 is a new layout. Its ports, pin edges, register map, ID
+(0x4344_0204), latency, throughput and every DAC code and CLIP cycle are
+release 2.1's, so software and the chip's traffic see no change. The chip
+sees these:
+
+- Full-load power fell from 79.8 to 59.85 mW (section Power), almost all
+  of it in the SRAMs, whose ports are now clocked only when they are
+  accessed.
+- The block is a new layout from a new synthesis: a new abstract, netlist,
+  parasitics, timing models and scan chain order (9 chains, 5,646 flops).
+  The die is 15,274 um2 by the same outline rule, against 15,333.8 um2 in
+  release 2.0.1 and 2.1.
+- The flops of the clamp status path carry their RTL names
+  (``u_bank.clip_stage[3:0]``, ``u_config.clip``, ``u_csr_port.select[22]``)
+  where release 2.1's layout kept spare-cell names.
+- The spare cells are placed again, 62 groups of 11 cells, all unused.
+- The tree has a gate level more on the SRAM, configuration and tap-copy
+  branches. Insertion, skew and tree-pin slew are measured again and stay
+  within 350 ps, 80 ps and 60 ps (section Clocks).
+
+The new clock gates are these, 33 at ``TAPS`` = 4. Each passes the edge after
+a cycle in which its enable is high, and every test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enable
+     - its registers load
+   * - ENABLE, DELAY_k, TAP_k_j (21)
+     - free ``clk``
+     - the register's write strobe and select, or the synchronized core reset
+     - in release 2.1's cycle of the write, and through the core reset
+   * - tap copy of lane k (4)
+     - lane k's gated clock
+     - a TAP_k load in the previous cycle, the lane's first enabled cycle, or
+       the core reset
+     - one cycle after the TAP register; the products use it a cycle later,
+       as in release 2.1
+   * - SRAM write port of lane k (4)
+     - lane k's gated clock
+     - a complete word is written
+     - every fourth cycle
+   * - SRAM read port of lane k (4)
+     - lane k's gated clock
+     - the due word differs from the held word, or the held word is not
+       valid after a reset or a lane stop
+     - once per word at a fixed delay
 
 Changes for integration in release 2.1
 --------------------------------------
@@ -39,8 +97,8 @@ to V5. M7 to M9 and the cuts from V6 up are unchanged.
   release 2.1 from 2.0 and 2.0.1 (0x4344_0104).
 - The ports, pins, abstract, latency, throughput and every DAC code are
   unchanged. The timing models differ from release 2.0.1's only by the
-  parasitics of the rerouted nets (``make views`` writes them into
-  ``build/views-eco2``).
+  parasitics of the rerouted nets (``make views`` at commit 6cfe5df writes
+  them into ``build/views-eco2``).
 - The flops of the edit keep their spare names in the netlist, and the
   integration's scan patterns must take the new chain order from the
   release 2.1 netlist: six flops joined the chains, which now hold 5,606
@@ -52,8 +110,8 @@ keeps its XOR2, AO22 and tie cell, and 635 cells remain, with a scan flop in
 56 of the 62 groups. The used cells lie in the two east columns of the
 grid (groups 32 to 47), in groups 56, 57 and 59 among the branches, and in
 groups 13, 20, 21 and 50 near the register port.
-``build/eco2/final_spares.txt`` lists the used cells with their functions,
-and the own spare-cell check lists the rest.
+At commit 6cfe5df, ``build/eco2/final_spares.txt`` lists the used cells
+with their functions, and the own spare-cell check lists the rest.
 
 Changes for integration in release 2.0.1
 ----------------------------------------
@@ -498,36 +556,39 @@ Power
    :header-rows: 1
 
    * - figure
-     - value
+     - release 3.0 (R6)
+     - release 2.1 (E2)
      - from
    * - full load, standard cells
-     - 38.10 mW on the workload's sustained window at TT, 4.54 mW of it in
-       the clock network
-     - sign-off power, F5; own check 38.100 mW
+     - 38.43 mW, 4.26 mW of it in the clock network
+     - 39.01 mW, 4.43 mW in the clock network
+     - sign-off power; own idle-power check 38.390 mW
    * - full load, SRAMs
-     - 40.82 mW, 26.42 mW as their typical Liberty view gives it and 3.6 mW
-       each on top (an estimate)
-     - sign-off power, F5
+     - 21.42 mW: 7.02 mW as their Liberty view gives it, each port
+       clocked once in four cycles, and 3.6 mW each on top (an estimate)
+     - 40.82 mW: 26.42 mW and 3.6 mW each
+     - sign-off power
    * - full load, block
-     - 78.93 mW
-     - sign-off power, F5
-   * - leakage
-     - 0.55 mW, 0.516 mW of it in the SRAMs
-     - sign-off power, F5; the SRAMs' share from the own check
+     - 59.85 mW, against 63.8 mW at most
+     - 79.83 mW
+     - sign-off power
    * - idle, standard cells
-     - 1.324 mW, 3.48% of full load, within 15% of full load (5.72 mW) and
+     - 1.064 mW, 2.77% of full load, within 15% of full load and
        within 4.59 mW
-     - own check, F5
-   * - idle, SRAMs
-     - 0.516 mW (an estimate)
-     - own check, F5
+     - 1.324 mW, 3.39%
+     - own idle-power check
    * - static IR drop
-     - 1.09% on VDD and 0.96% on VSS, each SRAM at 10.2 mW (an estimate)
-     - sign-off ir, F5; own drop check 1.87% and 1.62%
+     - 0.58% on VDD and 0.51% on VSS, each SRAM at its Liberty power
+       plus 3.6 mW (an estimate)
+     - 1.09% and 0.96%
+     - sign-off ir; own drop check 0.80% / 0.69%
 
 Sign-off reads power at TT on the bench's sustained window, all four lanes at
 full rate with ``reg_clk`` at 5.024 ns, with the routed netlist and its
-parasitics. The own idle-power check reads the same window and the idle
+parasitics. The SRAMs' Liberty view charges its energy on each clock edge, so
+their share follows the port gates; the 3.6 mW on top of it is the
+specification's full-load figure and is kept although reads fell to one in
+four. The own idle-power check reads the same window and the idle
 window of the same run, and its full-load figure equals sign-off's
 standard-cell part.
 

@@ -598,6 +598,37 @@ two that release 2.0 adds, so each has its own answer:
        the lane 0 clock never stops
      - clock-gating test, item ``lane_enable``
 
+Release 3.0's RTL was drawn again in runs F6a and R6, the default draw with
+``cdpc_tb`` alone. It reaches 100% of lines (280 of 280) and 98.8% of
+branches (83 of 84, the same constant function's ``else``), and catches 28 of
+30 mutants of all modules (one proved equivalent) and 16 of 20 of the control
+logic (two proved equivalent, one set aside). The six survivors are the
+release 2.0 ones under new numbers and the held-word flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - answer
+   * - 6, ``position`` reset value, bit 7 inverted (lane 3 delay line)
+     - equivalent at the ports, as 5 above; not proved as a whole
+   * - 11, bit 1 of the lane 1 flush counter stuck at 1 in its decrement
+     - clock-gating test, item ``flush``
+   * - 92, the lane 1 gate enable stuck at 1
+     - clock-gating test, item ``lane_enable``
+   * - 103, the lane 2 flush condition stuck at 1
+     - clock-gating test, item ``flush``
+   * - 106, ``held_valid`` stuck at 1 (lane delay line)
+     - clock-gating test, item ``sram_read`` (fault
+       ``clock_gating_held_valid.patch``), and the held-word testbench's
+       ``first_read``. The flag changes no output: the macro is written only
+       on the lane's own clock, so the held word stays right through a stop,
+       and only the read schedule shows the fault
+   * - 107, the reset stuck at 0 in ``running = enable & ~reset`` of the lane
+       3 delay line
+     - equivalent at the lane output, proved by ``make check-reset-mutant``,
+       whose harness now holds the read word between reads
+
 The ``position`` mutant resets the counter to 128 instead of 0. Both designs
 count the same lane clock edges and reset at the same edges, so after the
 first reset the mutant's position is always the original's plus 128, modulo

@@ -267,6 +267,46 @@ Liberty view is an estimate.
      - 55,080
      - 7,729.5
 
+   * - F6a
+     - b094840, release 3.0 RTL
+     - 4
+     - GDS and whole sign-off, SIGNOFF FAIL on ``record`` alone (release
+       2.0.1's figures); own clock-tree check FAIL, 63.3 ps at an SRAM clock
+       pin
+     - +9.4
+     - 0
+     - +15.7 (FF)
+     - 0
+     - 0
+     - 56,020
+     - 7,782.0
+
+   * - H1
+     - F6a's recovered database, trial stage
+     - 4
+     - hold-buffer recovery before the size recovery, stopped on the SS
+       setup floor; not in the release
+     - below +11.9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - R6
+     - 5b2c093, clean clone (release 3.0)
+     - 4
+     - ``make`` to GDS and views, ``signoff run --record`` and own checks,
+       then ``make signoff`` SIGNOFF PASS and ``--release`` PASS
+     - +9.2
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 55,554
+     - 7,748.8
+
 Records
 -------
 
@@ -278,9 +318,12 @@ Records
   ``shift`` and the hold margin.
 - ``views.rst``: the hand-off views of release 2.0.1, their timing models with
   early arcs against the routed block, and release 2.0's models beside them.
-- ``release.rst``: runs R1 to R5, ``make signoff`` on a clean clone of
+- ``power.rst``: runs F6a, H1 and R6, release 3.0's power recovery, the
+  power by group before and after, the gain of each change, what failed on
+  the way, and every target before and after.
+- ``release.rst``: runs R1 to R6, ``make signoff`` on a clean clone of
   each release commit, runs F5 and R4, the sign-off of release 2.0.1, and
-  run R5, release 2.1.
+  run R5, release 2.1, and run R6, release 3.0.
 - ``eco2.rst``: runs X1 to X3 and E2, the release 2.1 ECO in metal only,
   the spare cells used, the clock leaves and chains of the new flops, what
   failed on the way, and the figures before and after.
