@@ -348,3 +348,98 @@ spare cells, views) gave the same lines as in E2 and F5 on both levels.
 ``signoff run --release`` on R5's build then passed on both levels, with
 nothing open: ``SIGNOFF PASS cdpc: 30 passed`` and ``SIGNOFF PASS
 cdpc_eco2: 31 passed``.
+
+Release 3.0
+-----------
+
+Run R6 is release 3.0: a clean clone of commit 479568b beside the locked
+limits, with an empty build folder and an empty home folder, on 8 threads.
+``make gds views`` built the layout from synthesis to GDS and the views in
+5,477 s (91 minutes, beside a CI run and, for its first half, another flow
+run). The layout's own report after the size recovery:
+
+::
+
+    wns_ps 9.2
+    hold_wns_ps 13.2
+    cells 55554
+    cell_area_um2 7748.8
+    insertion_SS_ps 315.0
+    resized 701
+
+The run's figures differ from release 2.1's, so the clone's first sign-off
+run was ``signoff run --record``, which wrote them into ``runs/signoff.csv``
+and passed every other check (795 s):
+
+::
+
+    figures: ... die_area_um2=15274 cell_area_um2=7748.8 power_mw=59.851
+      setup_slack_ns=0.009214 hold_slack_ns=0.013171 ...
+    SIGNOFF PASS cdpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+That file is commit 566484c. The clone was brought to it, with no design
+input changed, and ``make signoff`` found the layout and views up to date
+and ran the sign-off and the own checks. ``signoff run --release`` ran beside
+it on the same build:
+
+::
+
+    PASS  bench        16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  faults       30 of 30 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS cdpc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    signoff run --release:
+    SIGNOFF PASS cdpc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The make target still failed (exit 2), because its own-checks step called
+the held-word and lane-gate tests in a sub-make that did not read their make
+file:
+
+::
+
+    make[3]: *** No rule to make target 'check-held-word'.  Stop.
+    make[3]: *** No rule to make target 'check-lane-gates'.  Stop.
+    own checks failed: check-held-word check-lane-gates
+
+Commit 5b2c093 passes that file to the sub-make and changes nothing else.
+``make own-checks`` was then run again in the same clone at 5b2c093:
+
+::
+
+    RESULT scan_shift PASS chains 9 flops 5646 longest 696
+    RESULT four_state PASS taps 2-4 cycles_after_reset 1431 unknown_outputs 0 unknown_state 0
+    RESULT clock_tree PASS insertion_ps 315.0 skew_ps 42.8 slew_ps 50.5
+    RESULT vt_mix PASS slvt_pct 3.08 rvt_pct 93.44 lvt_pct 3.48 cells 55554
+    RESULT idle_power PASS ratio_pct 2.77 idle_mw 1.064 idle_limit_mw 4.59 workload_mw 38.390 corner TT
+    RESULT ir_drop PASS vdd_pct 0.80 vss_pct 0.69 sram_mw 5.35 corner TT
+    RESULT clock_gating PASS taps 2-4 flush_edges 16 drain_edges 16 disables_measured 17 5 sram_port_edges 100 400
+    RESULT stale_words PASS proof k-induction depth 6
+    RESULT held_word PASS seeds 2 of 2 delay 137 lane_edges 4096 read_edges 1024 write_edges 1024
+    RESULT lane_gates PASS taps 4,3,2 port_resets 18 landed 14 next_cycle 4 abandoned 4
+    RESULT spare_cells PASS groups 62 share_pct 0.99
+    RESULT views PASS every port's latest and earliest arrival, setup and hold within 1.0 ps at SS and FF, worst 0.223 ps
+    RESULT scan_shift PASS chains 9 flops 5646 longest 696
+    RESULT four_state PASS taps 2-4 cycles_after_reset 1431 unknown_outputs 0 unknown_state 0
+    RESULT clock_tree PASS insertion_ps 315.0 skew_ps 42.8 slew_ps 50.5
+    RESULT vt_mix PASS slvt_pct 3.08 rvt_pct 93.44 lvt_pct 3.48 cells 55554
+    RESULT idle_power PASS ratio_pct 2.77 idle_mw 1.064 idle_limit_mw 4.59 workload_mw 38.390 corner TT
+    RESULT ir_drop PASS vdd_pct 0.80 vss_pct 0.69 sram_mw 5.35 corner TT
+    RESULT clock_gating PASS taps 2-4 flush_edges 16 drain_edges 16 disables_measured 17 5 sram_port_edges 100 400
+    RESULT stale_words PASS proof k-induction depth 6
+    RESULT held_word PASS seeds 2 of 2 delay 137 lane_edges 4096 read_edges 1024 write_edges 1024
+    RESULT lane_gates PASS taps 4,3,2 port_resets 18 landed 14 next_cycle 4 abandoned 4
+    RESULT spare_cells PASS groups 62 share_pct 0.99
+    RESULT views PASS every port's latest and earliest arrival, setup and hold within 1.0 ps at SS and FF, worst 0.223 ps
+
+Every own check passed and the target exited 0. Commit 5bdc7d0 then added
+the standard-cell row to ``tb/pending`` and the documents, and a last
+``signoff run`` on the same build with that row gave SIGNOFF PASS cdpc, 30
+passed, so the project's own row changes no verdict.
+
+Release 3.0 is commit 5b2c093 (tag v3.0). The figures of the README, the
+integration notes and ``power.rst`` are this run's.
