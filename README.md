@@ -53,7 +53,7 @@ Sign-off's power is read at TT on the bench's sustained window, all four lanes a
 
 Closed for release 3.0: release 2.1's function in the main line's RTL, model, vectors and specification, with the CLIP path's flops under their RTL names; the SRAM port gates with the held word and its invariant, and the gated configuration registers and tap copies, with the specification's table of every gate; the delay-line and lane-level testbenches and their planted faults, the four-state reset simulation with every configuration register, tap copy and held-word flag known, and the own clock-gating check over every new gate with its test enable; the size-recovery stage; SIGNOFF PASS in run R6 with the 63.8 mW goal met at 59.85 mW; every own check; mutants 28 of 30 and 16 of 20 and coverage 100% of lines and 98.8% of branches. Level `cdpc_eco2` left the main line.
 
-Open: the standard cells draw 38.43 mW at full load against their own target of 37.0 mW (`tb/pending`, [runs/power.rst](runs/power.rst)); the SRAM gating, register gating and size recovery were one attempt, a hold-buffer recovery a second that was not carried into the release, and a third was not made. Listed in [doc/verification.rst](doc/verification.rst): mutant survivors 6, 11, 92, 103, 106 and 107; the held-word flag changes no output, so only the own gating checks see it; switches that the outputs cannot tell from one a cycle early or late are counted, not failed, outside the `live` run.
+Open: the standard cells draw 38.43 mW at full load against their own target of 37.0 mW (`tb/pending`, the one list of open items that sign-off accepts; [runs/power.rst](runs/power.rst)); the SRAM gating, register gating and size recovery were one attempt, a hold-buffer recovery a second that was not carried into the release, and a third was not made. Listed in [doc/verification.rst](doc/verification.rst): mutant survivors 6, 11, 92, 103, 106 and 107; the held-word flag changes no output, so only the own gating checks see it; switches that the outputs cannot tell from one a cycle early or late are counted, not failed, outside the `live` run. Also open: both SRAM ports are clocked in every cycle of a core reset and of a lane's flush (power only); the integration notes' sections from Outline and pins to Views keep release 2.0.1's figures where release 3.0's were not measured again; the size-recovery stage repeats the ECO stage's reroute steps instead of sharing them.
 
 ## Use
 
