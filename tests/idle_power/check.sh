@@ -5,7 +5,7 @@ work=$2
 parasitics=$3
 trap 'echo "FAIL run: line $LINENO exited $?"; echo "RESULT idle_power FAIL"' ERR
 mkdir -p $work
-rm -f $work/*.vcd $work/*.log $work/*.json
+rm -f $work/*.vcd $work/*.log $work/*.json $work/full_load.txt
 
 # NETLIST AND SIMULATOR
 DATABASE=$database OUTPUT=$work/netlist.v timeout 600 openroad -no_init -threads 1 -exit tests/idle_power/netlist.tcl \
@@ -49,6 +49,7 @@ done
 # POWER
 trap - ERR
 DATABASE=$database WORKLOAD_VCD=$work/workload.vcd IDLE_VCD=$work/idle.vcd SCOPE=power_tb/bench/dut SPEF=$parasitics/TT.spef \
+  FULL_LOAD_FIGURE=$work/full_load.txt \
   timeout 1800 openroad -no_init -threads 1 -exit tests/idle_power/power.tcl > $work/power.log 2>&1
 status=$?
 grep -E "^(workload|idle|FAIL|RESULT)" $work/power.log

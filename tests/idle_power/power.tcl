@@ -48,7 +48,9 @@ if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
 # POWER IN EACH WINDOW
 # Standard-cell power is the total less the SRAM macros, whose view carries no activity-dependent figure of its own.
 set power {}
+set workload_clean 0
 foreach {window activity} [list workload $workload_activity idle $idle_activity] {
+  set failures_before $failures
   read_vcd -scope $::env(SCOPE) $activity
   tee -variable annotation {report_activity_annotation}
   set sources {}
@@ -81,6 +83,18 @@ foreach {window activity} [list workload $workload_activity idle $idle_activity]
   dict set power $window [expr {1000.0 * ($total - $macro)}]
   puts [format "%-8s standard cells %.3f mW, SRAMs %.3f mW, pins annotated %.1f%%" $window [dict get $power $window] \
     [expr {1000.0 * $macro}] $share]
+  if {$window eq "workload" && $failures == $failures_before} {
+    set workload_clean 1
+  }
+}
+
+# FULL-LOAD FIGURE
+# The standard-cell power check judges this figure, so it is written only from a workload window without failures.
+if {[info exists ::env(FULL_LOAD_FIGURE)] && $workload_clean} {
+  set channel [open $::env(FULL_LOAD_FIGURE) w]
+  puts $channel [format "workload_mw %.3f corner %s parasitics %s" [dict get $power workload] $corner \
+    [expr {$estimate ? "estimate" : "spef"}]]
+  close $channel
 }
 
 # RATIO
