@@ -16,6 +16,7 @@ ID_VERSION ?= 02
 .PHONY: check-scan-shift-cases check-four-state-cases check-clock-tree-cases check-vt-mix-cases check-idle-power-cases
 .PHONY: check-clock-gating-cases check-stale-words check-stale-words-cases check-spare-cells check-spare-cells-cases
 .PHONY: check-ir-drop check-ir-drop-cases check-views check-views-cases
+.PHONY: check-standard-cell-power check-standard-cell-power-cases
 
 check-scan-shift:
 	@mkdir -p $(CHECKS_DIR)/logs
@@ -38,6 +39,12 @@ check-vt-mix:
 check-idle-power:
 	@mkdir -p $(CHECKS_DIR)/logs
 	set -o pipefail; tests/idle_power/check.sh $(CHECK_ODB) $(CHECKS_DIR)/idle_power $(CHECK_PARASITICS) | tee $(CHECKS_DIR)/logs/idle_power.log
+
+# The full-load figure that check-idle-power writes, from its last run
+IDLE_POWER_FIGURE = $(CHECKS_DIR)/idle_power/full_load.txt
+check-standard-cell-power:
+	@mkdir -p $(CHECKS_DIR)/logs
+	set -o pipefail; python3 tests/standard_cell_power/check.py $(IDLE_POWER_FIGURE) | tee $(CHECKS_DIR)/logs/standard_cell_power.log
 
 # Static drop on the workload's activity, which check-idle-power dumps, with each SRAM at its full-load figure.
 IR_DROP = DATABASE=$(CHECK_ODB) WORKLOAD_VCD=$(CHECKS_DIR)/idle_power/workload.vcd SCOPE=power_tb/bench/dut \
@@ -107,6 +114,14 @@ IDLE_POWER = DATABASE=$(CHECK_ODB) WORKLOAD_VCD=$(CHECKS_DIR)/idle_power/workloa
 check-idle-power-cases:
 	$(call expect_failure,idle_power_swapped,$(IDLE_POWER) CASE=tests/cases/idle_power_swapped.tcl openroad -no_init -threads 1 -exit tests/idle_power/power.tcl,ratio:)
 	$(call expect_failure,idle_power_swapped_mw,$(IDLE_POWER) CASE=tests/cases/idle_power_swapped.tcl openroad -no_init -threads 1 -exit tests/idle_power/power.tcl,idle_mw:)
+
+check-standard-cell-power-cases:
+	$(call expect_failure,standard_cell_power_r6,python3 tests/standard_cell_power/check.py tests/cases/standard_cell_power_r6.txt,full_load:)
+	$(call expect_failure,standard_cell_power_missing,python3 tests/standard_cell_power/check.py \
+	  $(CHECKS_DIR)/standard_cell_power_missing/full_load.txt,input:)
+	$(call expect_failure,standard_cell_power_result_line,python3 tests/standard_cell_power/check.py \
+	  tests/cases/standard_cell_power_result_line.txt,input:)
+	$(call expect_failure,standard_cell_power_estimate,python3 tests/standard_cell_power/check.py tests/cases/standard_cell_power_estimate.txt,parasitics:)
 
 check-spare-cells-cases:
 	$(call expect_failure,spare_cells_untied,DATABASE=$(CHECK_ODB) CASE=tests/cases/spare_cells_untied.tcl openroad -no_init -threads 1 -exit tests/spare_cells/check.tcl,spares:)
