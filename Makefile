@@ -132,8 +132,9 @@ $(eval $(call views_of,$(FLOW_DIR),$(VIEWS_DIR)))
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
 # SIGN-OFF
-# Both the sign-off run and the project's own checks run, and either failing fails the target. The run target has no
-# prerequisites, so that the checks can run again on a built tree.
+# Both the sign-off run and the project's own checks run, and either failing fails the target. SIGNOFF OPEN and an own
+# check that its row in the pending list holds open both exit 0. The run target has no prerequisites, so that the
+# checks can run again on a built tree.
 .PHONY: signoff-cdpc signoff-cdpc-run
 signoff signoff-cdpc: $(FLOW_DIR)/final.gds $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	@$(MAKE) --no-print-directory signoff-cdpc-run

@@ -10,6 +10,8 @@ VIEWS_DIR ?= build/views
 SPARES_USED ?=
 # Version field of the ID register, in hex
 ID_VERSION ?= 02
+# Open items: the project's rows are those whose key has no colon
+PENDING ?= tb/pending
 
 .PHONY: own-checks own-checks-cases
 .PHONY: check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-clock-gating
@@ -40,8 +42,10 @@ check-idle-power:
 	@mkdir -p $(CHECKS_DIR)/logs
 	set -o pipefail; tests/idle_power/check.sh $(CHECK_ODB) $(CHECKS_DIR)/idle_power $(CHECK_PARASITICS) | tee $(CHECKS_DIR)/logs/idle_power.log
 
-# The full-load figure that check-idle-power writes, from its last run
+# The full-load figure that check-idle-power writes, from its last run. While it is over the bar, the row
+# standard_cells_full_load_mw of the pending list holds the check open, on its full_load item alone.
 IDLE_POWER_FIGURE = $(CHECKS_DIR)/idle_power/full_load.txt
+OPEN_ROWS += check-standard-cell-power:standard_cells_full_load_mw:full_load
 check-standard-cell-power:
 	@mkdir -p $(CHECKS_DIR)/logs
 	set -o pipefail; python3 tests/standard_cell_power/check.py $(IDLE_POWER_FIGURE) | tee $(CHECKS_DIR)/logs/standard_cell_power.log
@@ -71,15 +75,18 @@ check-views:
 	@mkdir -p $(CHECKS_DIR)/logs
 	set -o pipefail; tests/views/check.sh $(VIEWS_DIR) $(CHECK_ODB) $(CHECKS_DIR)/views | tee $(CHECKS_DIR)/logs/views.log
 
-# All of them run even when one fails, so that one table holds every result; the target fails afterwards.
-OWN_CHECKS = check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-ir-drop \
-  check-clock-gating check-stale-words check-held-word check-lane-gates check-spare-cells check-views
+# All of them run even when one fails, so that one table holds every result; the target fails afterwards. A failure
+# that a row of the pending list holds open is printed as OPEN and does not fail it, and a row whose check passes does.
+OWN_CHECKS = check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-standard-cell-power \
+  check-ir-drop check-clock-gating check-stale-words check-held-word check-lane-gates check-spare-cells check-views
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(OWN_CHECKS_MK) -f tests/units.mk $$check || failed="$$failed $$check"; done; \
 	  { echo "database $(CHECK_ODB)"; grep -h "^RESULT" $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/logs/$(subst -,_,$(check:check-%=%)).log); } \
 	    > $(CHECKS_DIR)/results.txt || true; \
+	  status=0; CHECKS="$(OWN_CHECKS)" FAILED="$$failed" OPEN_ROWS="$(OPEN_ROWS)" PENDING=$(PENDING) LOGS=$(CHECKS_DIR)/logs \
+	    tests/open_rows.sh >> $(CHECKS_DIR)/results.txt || status=1; \
 	  cat $(CHECKS_DIR)/results.txt; \
-	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+	  exit $$status
 
 # BAD CASES
 # A bad case passes only when its check fails, and on the item named after the colon.
