@@ -538,6 +538,28 @@ proof watches one word at an arbitrary address and carries the invariant that
 every word younger than the fill count was written since the reset. Its bad
 case, a fill counter that the reset does not clear, fails.
 
+Own checks and open items
+-------------------------
+
+``make check-standard-cell-power`` holds the standard cells at full load to
+the release target of 37.0 mW. It judges the figure that ``make
+check-idle-power`` measures on the workload window (``workload_mw`` of that
+check's RESULT line), which the idle-power check also writes to a file of
+its own, and it fails when the figure is over the target, missing, not
+understood or taken from estimated parasitics. ``make
+check-standard-cell-power-cases`` runs its bad cases: run R6's 38.390 mW, no
+figure file, a RESULT line in place of the figure and an estimated figure.
+
+A target that is not met yet stands in ``tb/pending`` under a key without a
+colon, so sign-off does not judge it. When an own check fails and its row
+stands there, ``make own-checks`` prints it as OPEN with the row's reason,
+and the target does not fail, as sign-off passes its open items with
+SIGNOFF OPEN. The row must match the key exactly at the start of its line,
+and it holds open only the item that the own checks' makefile names for it
+(``full_load`` of the standard-cell power check under
+``standard_cells_full_load_mw``), so a check that cannot run still fails. A
+row whose check passes fails the target with a warning until it is removed.
+
 Mutants and coverage
 --------------------
 
