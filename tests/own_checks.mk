@@ -10,12 +10,15 @@ VIEWS_DIR ?= build/views
 SPARES_USED ?=
 # Version field of the ID register, in hex
 ID_VERSION ?= 02
+# Open items: the project's rows are those whose key has no colon
+PENDING ?= tb/pending
 
 .PHONY: own-checks own-checks-cases
 .PHONY: check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-clock-gating
 .PHONY: check-scan-shift-cases check-four-state-cases check-clock-tree-cases check-vt-mix-cases check-idle-power-cases
 .PHONY: check-clock-gating-cases check-stale-words check-stale-words-cases check-spare-cells check-spare-cells-cases
 .PHONY: check-ir-drop check-ir-drop-cases check-views check-views-cases
+.PHONY: check-standard-cell-power check-standard-cell-power-cases
 
 check-scan-shift:
 	@mkdir -p $(CHECKS_DIR)/logs
@@ -38,6 +41,14 @@ check-vt-mix:
 check-idle-power:
 	@mkdir -p $(CHECKS_DIR)/logs
 	set -o pipefail; tests/idle_power/check.sh $(CHECK_ODB) $(CHECKS_DIR)/idle_power $(CHECK_PARASITICS) | tee $(CHECKS_DIR)/logs/idle_power.log
+
+# The full-load figure that check-idle-power writes, from its last run. While it is over the bar, the row
+# standard_cells_full_load_mw of the pending list holds the check open, on its full_load item alone.
+IDLE_POWER_FIGURE = $(CHECKS_DIR)/idle_power/full_load.txt
+OPEN_ROWS += check-standard-cell-power:standard_cells_full_load_mw:full_load
+check-standard-cell-power:
+	@mkdir -p $(CHECKS_DIR)/logs
+	set -o pipefail; python3 tests/standard_cell_power/check.py $(IDLE_POWER_FIGURE) | tee $(CHECKS_DIR)/logs/standard_cell_power.log
 
 # Static drop on the workload's activity, which check-idle-power dumps, with each SRAM at its full-load figure.
 IR_DROP = DATABASE=$(CHECK_ODB) WORKLOAD_VCD=$(CHECKS_DIR)/idle_power/workload.vcd SCOPE=power_tb/bench/dut \
@@ -64,15 +75,18 @@ check-views:
 	@mkdir -p $(CHECKS_DIR)/logs
 	set -o pipefail; tests/views/check.sh $(VIEWS_DIR) $(CHECK_ODB) $(CHECKS_DIR)/views | tee $(CHECKS_DIR)/logs/views.log
 
-# All of them run even when one fails, so that one table holds every result; the target fails afterwards.
-OWN_CHECKS = check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-ir-drop \
-  check-clock-gating check-stale-words check-held-word check-lane-gates check-spare-cells check-views
+# All of them run even when one fails, so that one table holds every result; the target fails afterwards. A failure
+# that a row of the pending list holds open is printed as OPEN and does not fail it, and a row whose check passes does.
+OWN_CHECKS = check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-standard-cell-power \
+  check-ir-drop check-clock-gating check-stale-words check-held-word check-lane-gates check-spare-cells check-views
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(OWN_CHECKS_MK) -f tests/units.mk $$check || failed="$$failed $$check"; done; \
 	  { echo "database $(CHECK_ODB)"; grep -h "^RESULT" $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/logs/$(subst -,_,$(check:check-%=%)).log); } \
 	    > $(CHECKS_DIR)/results.txt || true; \
+	  status=0; CHECKS="$(OWN_CHECKS)" FAILED="$$failed" OPEN_ROWS="$(OPEN_ROWS)" PENDING=$(PENDING) LOGS=$(CHECKS_DIR)/logs \
+	    tests/open_rows.sh >> $(CHECKS_DIR)/results.txt || status=1; \
 	  cat $(CHECKS_DIR)/results.txt; \
-	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+	  exit $$status
 
 # BAD CASES
 # A bad case passes only when its check fails, and on the item named after the colon.
@@ -107,6 +121,14 @@ IDLE_POWER = DATABASE=$(CHECK_ODB) WORKLOAD_VCD=$(CHECKS_DIR)/idle_power/workloa
 check-idle-power-cases:
 	$(call expect_failure,idle_power_swapped,$(IDLE_POWER) CASE=tests/cases/idle_power_swapped.tcl openroad -no_init -threads 1 -exit tests/idle_power/power.tcl,ratio:)
 	$(call expect_failure,idle_power_swapped_mw,$(IDLE_POWER) CASE=tests/cases/idle_power_swapped.tcl openroad -no_init -threads 1 -exit tests/idle_power/power.tcl,idle_mw:)
+
+check-standard-cell-power-cases:
+	$(call expect_failure,standard_cell_power_r6,python3 tests/standard_cell_power/check.py tests/cases/standard_cell_power_r6.txt,full_load:)
+	$(call expect_failure,standard_cell_power_missing,python3 tests/standard_cell_power/check.py \
+	  $(CHECKS_DIR)/standard_cell_power_missing/full_load.txt,input:)
+	$(call expect_failure,standard_cell_power_result_line,python3 tests/standard_cell_power/check.py \
+	  tests/cases/standard_cell_power_result_line.txt,input:)
+	$(call expect_failure,standard_cell_power_estimate,python3 tests/standard_cell_power/check.py tests/cases/standard_cell_power_estimate.txt,parasitics:)
 
 check-spare-cells-cases:
 	$(call expect_failure,spare_cells_untied,DATABASE=$(CHECK_ODB) CASE=tests/cases/spare_cells_untied.tcl openroad -no_init -threads 1 -exit tests/spare_cells/check.tcl,spares:)
