@@ -11,7 +11,7 @@ GROUPS = ["SRAMs", "clock network", "registers", "hold buffers", "logic"]
 def group_of(instance, cell):
     if cell.startswith("fakeregfile"):
         return "SRAMs"
-    if cell.startswith("ICG") or re.match(r"(clkbuf|clkload|clk_pin_buffer|reg_clk_pin_buffer)", instance) \
+    if cell.startswith("ICG") or re.match(r"(clkbuf|clkload|delaybuf|clk_pin_buffer|reg_clk_pin_buffer)", instance) \
             or instance.endswith("_split"):
         return "clock network"
     if re.match(r"(SDF|DFF|DLL|DHL|DLH)", cell):
@@ -25,10 +25,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table", help="power/instances.tsv of a sign-off run")
     parser.add_argument("--largest", type=int, default=10)
+    parser.add_argument("--masters", type=int, default=25)
     arguments = parser.parse_args()
 
     totals = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     units = collections.defaultdict(float)
+    masters = collections.defaultdict(lambda: [0, 0.0, 0.0])
     instances = []
     with open(arguments.table) as table:
         header = table.readline().rstrip("\n").split("\t")
@@ -51,6 +53,11 @@ def main():
             if "." in instance:
                 units[re.sub(r"\[.*", "", ".".join(instance.split(".")[:2]))] += total
             instances.append((total, instance, cell))
+            if not cell.startswith("fakeregfile"):
+                master = masters[cell]
+                master[0] += 1
+                master[1] += internal
+                master[2] += total
     if not instances:
         sys.exit(f"{arguments.table}: no instances")
 
@@ -65,6 +72,11 @@ def main():
     print("largest units by their named cells (registers, gates, macros), mW")
     for unit, total in sorted(units.items(), key=lambda item: -item[1])[:arguments.largest]:
         print(f"  {unit:32s} {total * 1e3:8.3f}")
+    print()
+    print("largest standard-cell masters, mW")
+    print(f"  {'master':28s} {'cells':>7s} {'internal':>9s} {'total':>9s} {'share %':>8s}")
+    for cell, (count, internal, total) in sorted(masters.items(), key=lambda item: -item[1][2])[:arguments.masters]:
+        print(f"  {cell:28s} {count:7d} {internal * 1e3:9.3f} {total * 1e3:9.3f} {100 * total / standard:8.2f}")
     print()
     print("largest instances, mW")
     for total, instance, cell in sorted(instances, reverse=True)[:arguments.largest]:
