@@ -31,7 +31,8 @@ ci-function:
 # OWN TESTS OF THE RTL
 ci-gating: check-clock-gating check-clock-gating-cases check-four-state check-four-state-cases check-stale-words \
   check-stale-words-cases check-register-port check-register-port-cases check-reset-mutant check-reset-mutant-cases \
-  check-held-word check-held-word-cases check-lane-gates check-lane-gates-cases
+  check-position-mutant check-position-mutant-cases check-held-word check-held-word-cases check-lane-gates \
+  check-lane-gates-cases
 
 # MUTANT 106
 .PHONY: check-reset-mutant check-reset-mutant-cases
@@ -42,6 +43,16 @@ check-reset-mutant:
 check-reset-mutant-cases:
 	$(call expect_failure,reset_mutant_lane_unheld,tests/reset_mutant/check.sh $(CHECKS_DIR)/reset_mutant_lane_unheld \
 	  tests/cases/reset_mutant_lane_unheld.patch,window: outputs)
+
+# MUTANT 6
+.PHONY: check-position-mutant check-position-mutant-cases
+check-position-mutant:
+	@mkdir -p $(CHECKS_DIR)/logs
+	set -o pipefail; tests/position_mutant/check.sh $(CHECKS_DIR)/position_mutant | tee $(CHECKS_DIR)/logs/position_mutant.log
+
+check-position-mutant-cases:
+	$(call expect_failure,position_mutant_fill_reset,tests/position_mutant/check.sh $(CHECKS_DIR)/position_mutant_fill_reset \
+	  tests/cases/stale_words_fill_reset.patch,outputs:)
 
 # REGISTER PORT
 REGISTER_PORT_DIR ?= build/register-port-tests
