@@ -611,7 +611,9 @@ release 2.0 ones under new numbers and the held-word flag:
    * - mutant
      - answer
    * - 6, ``position`` reset value, bit 7 inverted (lane 3 delay line)
-     - equivalent at the ports, as 5 above; not proved as a whole
+     - equivalent at the delay-line output, proved by
+       ``make check-position-mutant`` (smtbmc z3, k-induction) while DELAY
+       stays at 500 or less
    * - 11, bit 1 of the lane 1 flush counter stuck at 1 in its decrement
      - clock-gating test, item ``flush``
    * - 92, the lane 1 gate enable stuck at 1
@@ -635,11 +637,69 @@ first reset the mutant's position is always the original's plus 128, modulo
 512. The counter is used only for the word phase (bits 1:0, unchanged), the
 write address (bits 8:2) and the read index, which is the position less the
 delay. Both addresses therefore move by 32 words, and the mutant behaves
-exactly as the original would with SRAM word w held in word w + 32. It can
-differ at the ports only if the outputs depend on what the SRAM holds at a
-reset, and the stale-words proof shows that no such word reaches the lane
-select. The proof is mechanical. The step from it to the mutant is by
-inspection of the RTL and is not a proof.
+as the original would with SRAM word w held in word w + 32. It can differ
+at the ports only if the outputs depend on what the SRAM held at the first
+reset.
+
+We prove that the delay line's outputs are the same with and without the
+mutant. That is enough for the lane, because the mutant lies inside the
+delay line, the rest of the lane takes nothing from it but ``delayed_i`` and
+``delayed_q``, and the delay line's inputs come from the same logic in both
+lanes. ``make check-position-mutant`` builds the mutant copy from the RTL by
+changing that one line (``9'd0`` to ``9'd128``) and runs SymbiYosys on a
+miter of two ``cdpc_delay_line`` instances with ``test_enable`` low. Both
+copies start from the same state, SRAM contents included, which is otherwise
+arbitrary and so covers power-up. Every input is free except DELAY, which is
+at most 500 from the lane's first reset edge on. The configuration clears
+DELAY at that edge, since its gate is open in reset (clock-gating test, item
+``reset_open``), and clamps every write to 500. The rule is needed. At a
+delay of 508 the held word can be one read at the edge that writes it, so
+each lane select passes a word held at the reset, and a BMC run by hand
+without the rule finds the outputs different at step 8.
+
+The SRAMs are modelled as in the stale-words proof, by one watched word at an
+arbitrary address w of the original and at w + 32 in the mutant. Their
+contents are tracked from the first reset edge on, and every other read
+returns a free word, a different one in each copy. Before that edge both
+copies read the same free word, since they hold the same words and read the
+same address. The property is that the outputs are equal in every cycle,
+except where the original's output came from a word other than w. Since w
+is arbitrary, every cycle is covered. A word that the SRAM held at the first
+reset reads as free in each copy, so the proof also shows that no such word
+reaches either output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - engine and depth
+     - result
+   * - ``outputs``
+     - smtbmc z3, BMC of 8 steps from any equal states, outputs alone
+     - outputs equal through the first 7 edges
+   * - ``proof``
+     - smtbmc z3, k-induction of depth 2
+     - outputs equal in every cycle, with 17 invariants that carry the offset
+       of 128, the first two edges after the reset, the stale-words
+       invariants of each copy and equal reads of the watched word
+   * - ``cover``
+     - smtbmc z3, cover of 16 steps
+     - the watched word passes the lane select after the first reset (step
+       8), so the property is not met vacuously
+
+All three pass. In the run for this section ``make check-position-mutant``
+took 6 s (``outputs`` 4 s, ``proof`` 1 s, ``cover`` 1 s). Its bad case is the
+stale-words bad case, a fill counter that the reset does not clear, applied to
+both copies. A reset at power-up with ENABLE high then lets each lane select
+pass a word that its SRAM held at the reset, word w in the original and w + 32
+in the mutant. ``outputs`` fails at step 4, as
+``make check-position-mutant-cases`` shows. Two more inputs were run by hand
+and not kept. An induction of depth 1 is undecided and the check fails. The
+reset value 2 (bit 1 inverted) fails ``proof`` on ``offset``, because its
+words are not a rotation of the original's. That value is not a true
+difference, as far as we can tell: it passes ``outputs``, and three random
+simulations of 200,000 cycles against the original, run by hand, showed none.
+We did not prove it either way.
 
 Mutant 106 turns ``running`` into ENABLE, so it differs from the original
 only in a cycle with both R and ENABLE high. The configuration clears ENABLE
