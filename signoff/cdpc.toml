@@ -107,6 +107,11 @@ command = "make check-reset-mutant"
 says = "FAIL window: outputs"
 
 [[fault]]
+patch = "tests/cases/stale_words_fill_reset.patch"
+command = "make check-position-mutant"
+says = "FAIL outputs:"
+
+[[fault]]
 patch = "tests/cases/held_word_valid_through_stop.patch"
 command = "make check-held-word"
 says = "FAIL first_read:"
