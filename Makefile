@@ -54,9 +54,9 @@ BACKEND = $(CONSTRAINTS) flow/backend.tcl
 $(eval $(call stage,cts,$(FLOW_DIR)/place.odb $(BACKEND)))
 $(eval $(call stage,global_route,$(FLOW_DIR)/cts.odb $(BACKEND)))
 $(eval $(call stage,route,$(FLOW_DIR)/global_route.odb $(BACKEND)))
-$(eval $(call stage,eco,$(FLOW_DIR)/route.odb $(BACKEND)))
-$(eval $(call stage,recover,$(FLOW_DIR)/eco.odb $(BACKEND)))
-$(eval $(call stage,resize,$(FLOW_DIR)/recover.odb $(BACKEND)))
+$(eval $(call stage,eco,$(FLOW_DIR)/route.odb $(BACKEND) flow/reroute.tcl))
+$(eval $(call stage,recover,$(FLOW_DIR)/eco.odb $(BACKEND) flow/recovery.tcl))
+$(eval $(call stage,resize,$(FLOW_DIR)/recover.odb $(BACKEND) flow/recovery.tcl flow/reroute.tcl))
 $(eval $(call stage,final,$(FLOW_DIR)/resize.odb $(BACKEND)))
 
 # GDS

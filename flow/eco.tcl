@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/backend.tcl
+source flow/reroute.tcl
 open_corners $::env(INPUT) $repair_corners
 read_built_constraints
 set_layers
@@ -29,10 +30,7 @@ if {[worst_of max] >= 0 && [worst_of min] >= 0} {
       lappend held $inst
     }
   }
-  set before [dict create]
-  foreach inst [[block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  set before [cell_signatures]
 
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -verbose
@@ -42,38 +40,7 @@ if {[worst_of max] >= 0 && [worst_of min] >= 0} {
     $inst setPlacementStatus PLACED
   }
 
-  # A net whose pins were added, resized or moved is routed again from scratch.
-  set mended 0
-  set nets {}
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr mended
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file ${reports}_congestion.rpt
-  puts "$mended cells added or changed, [dict size $nets] nets routed again"
-
-  # DETAILED ROUTE
-  detailed_route -output_drc ${reports}_drc.rpt -verbose 1
-  set markers [count_markers ${reports}_drc.rpt]
-  if {$markers > 0} {
-    write_db ${reports}_failed.odb
-    error "ECO route: $markers violations left, in ${reports}_drc.rpt"
-  }
-  global_connect
-  check_supplies
+  set mended [route_again $before $reports "ECO route"]
 
   write_stage $::env(OUTPUT)
 

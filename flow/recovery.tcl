@@ -101,11 +101,12 @@ proc cells_below_floor {swapped corner side floor} {
 }
 
 # PASS
-# A pass gives every candidate with this much setup slack the master that the command names, then puts back those on
-# or beside any path that fell below its corner's floor, until none does. A pass that still leaves a path below a
-# floor, through an effect further away, or that adds a slew or capacitance violation, is undone whole. Returns the
-# swapped cells, each with its old master.
-proc recovery_pass {candidates new_master threshold floors} {
+# A pass gives every candidate with this much setup slack the master that the command names. A refusal command, where
+# given, then names swapped cells that must go back for their own edge or load. The pass then puts back those on or
+# beside any path that fell below its corner's floor, raised by the side's margin where one is given, until none does. A
+# pass that still leaves a path below a floor, through an effect further away, or that adds a slew or capacitance
+# violation, is undone whole. Returns the swapped cells, each with its old master.
+proc recovery_pass {candidates new_master threshold floors {refusal ""} {margins {max 0 min 0}}} {
   global repair_corners
   set violations [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   set chosen {}
@@ -120,19 +121,32 @@ proc recovery_pass {candidates new_master threshold floors} {
     swap $inst $master
   }
 
-  set reverted 0
+  set refused 0
+  if {$refusal ne ""} {
+    foreach inst [{*}$refusal $swapped] {
+      swap $inst [dict get $swapped $inst]
+      dict unset swapped $inst
+      incr refused
+    }
+  }
+
+  set reverted {max 0 min 0}
   while 1 {
     set failing {}
     foreach corner $repair_corners {
       foreach side {max min} {
-        lappend failing {*}[cells_below_floor $swapped $corner $side [dict get $floors $corner $side]]
+        set floor [expr {[dict get $floors $corner $side] + [dict get $margins $side]}]
+        foreach inst [cells_below_floor $swapped $corner $side $floor] {
+          if {[dict exists $failing $inst]} continue
+          dict set failing $inst $side
+          dict incr reverted $side
+        }
       }
     }
-    if {![llength $failing]} break
-    foreach inst [lsort -unique $failing] {
+    if {![dict size $failing]} break
+    dict for {inst side} $failing {
       swap $inst [dict get $swapped $inst]
       dict unset swapped $inst
-      incr reverted
     }
   }
 
@@ -144,6 +158,7 @@ proc recovery_pass {candidates new_master threshold floors} {
     puts [format "threshold %d ps: undone, a floor or a slew or capacitance limit was broken further away" $threshold]
     return {}
   }
-  puts [format "threshold %d ps: %d cells changed, %d put back" $threshold [dict size $swapped] $reverted]
+  puts [format "threshold %d ps: %d cells changed, %d refused, %d put back on setup and %d on hold" $threshold \
+    [dict size $swapped] $refused [dict get $reverted max] [dict get $reverted min]]
   return $swapped
 }

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 source flow/recovery.tcl
+source flow/reroute.tcl
 open_corners $::env(INPUT) $repair_corners
 read_built_constraints
 set_layers
@@ -27,6 +28,16 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+proc output_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
 proc smaller_master {inst} {
   global families resize_slew_ceiling
   set master [$inst getMaster]
@@ -37,9 +48,7 @@ proc smaller_master {inst} {
   if {![dict exists $families $key]} {
     return NULL
   }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+  foreach pin [output_pins $inst] {
     if {[get_property $pin slew_max] > $resize_slew_ceiling} {
       return NULL
     }
@@ -63,53 +72,117 @@ foreach inst [standard_cells] {
   if {[string match TIE* [[$inst getMaster] getName]]} continue
   lappend candidates $inst
 }
+set before [cell_signatures]
+global_route -start_incremental
 
 # RECOVERY
-set before [dict create]
-foreach inst $candidates {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
 set resized 0
 foreach threshold $resize_thresholds {
   incr resized [dict size [recovery_pass $candidates smaller_master $threshold $floors]]
 }
 check_floors $floors "size recovery"
+
+# SMALL SIZES
+# The platform bars every xp size. This stage alone lets in those of the families named in the settings, one family at
+# a time in the order of their share of the power, and steps a cell down to the next smaller xp size of its own
+# function. The small size has no output buffer, so its edge and its hold delay are checked after the swap. Its pins
+# lie elsewhere, so its nets are routed again after the stage and their loads move: a swap keeps the paths near it a
+# margin above the floors.
+# Drive strengths by size name: xp33 is 0.33, x1p5 is 1.5.
+proc drive_of {size} {
+  return [expr [string map {xp 0. x1p 1. x ""} $size]]
+}
+
+set small_families {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {![regexp {^(.+?)(xp[0-9]+|x[0-9]+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> function size flavour]} continue
+    if {$function ni $small_size_families} continue
+    set pins [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+    dict lappend small_families [list $function $flavour $pins] [list [drive_of $size] $master]
+  }
+}
+
+proc small_master {function inst} {
+  global small_families
+  set master [$inst getMaster]
+  if {![regexp {^(.+?)(xp[0-9]+|x[0-9]+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> own size flavour] || $own ne $function} {
+    return NULL
+  }
+  set key [list $function $flavour [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]]
+  set drive [drive_of $size]
+  set best NULL
+  set best_drive 0
+  foreach entry [dict get $small_families $key] {
+    lassign $entry other_drive other
+    if {$other_drive < 1 && $other_drive < $drive && $other_drive > $best_drive
+        && [master_area $other] <= [master_area $master]} {
+      set best $other
+      set best_drive $other_drive
+    }
+  }
+  return $best
+}
+
+# A swapped cell goes back when its edge at SS is slower than the power guard, or its net's load at SS is over the
+# bound that keeps the small size's edge inside the library's limit.
+proc small_size_refusal {swapped} {
+  global small_size_slew_ceiling small_size_load_bounds refused_on
+  set scene [sta::find_scene SS]
+  set refused {}
+  dict for {inst master} $swapped {
+    regexp {^(.+)_ASAP7_75t_} [[$inst getMaster] getName] -> base
+    foreach pin [output_pins $inst] {
+      set load [expr {[[$pin net] capacitance $scene max] * 1e15}]
+      if {$load > [dict get $small_size_load_bounds $base]} {
+        dict incr refused_on load
+        lappend refused $inst
+        break
+      }
+      if {[get_property $pin slew_max] > $small_size_slew_ceiling} {
+        dict incr refused_on slew
+        lappend refused $inst
+        break
+      }
+    }
+  }
+  return $refused
+}
+
+set small 0
+set small_by_family {}
+foreach function $small_size_families {
+  set refused_on {load 0 slew 0}
+  set count 0
+  foreach threshold $small_size_thresholds {
+    incr count [dict size [recovery_pass $candidates [list small_master $function] $threshold $floors small_size_refusal \
+      $small_size_margins]]
+  }
+  puts [format "small sizes %s: %d steps, refused %d on load and %d on slew" $function $count \
+    [dict get $refused_on load] [dict get $refused_on slew]]
+  dict set small_by_family $function $count
+  incr small $count
+}
+check_floors $floors "small sizes"
 check_placement -verbose
 
-# ROUTING
-# A resized cell keeps its origin, but its pins move, so each of its nets is routed again from scratch.
-set nets {}
-set changed 0
+# Masters by family after the stage, for the run record.
+set masters {}
 foreach inst $candidates {
-  if {[dict get $before [$inst getName]] eq [[$inst getMaster] getName]} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+  dict incr masters [[$inst getMaster] getName]
+}
+foreach function $small_size_families {
+  dict for {name count} $masters {
+    if {[regexp "^${function}xp" $name]} {
+      puts "small master $name $count"
     }
   }
 }
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file ${reports}_congestion.rpt
-puts "$changed cells resized, [dict size $nets] nets routed again"
 
-detailed_route -output_drc ${reports}_drc.rpt -verbose 1
-set markers [count_markers ${reports}_drc.rpt]
-if {$markers > 0} {
-  write_db ${reports}_failed.odb
-  error "size recovery: $markers routing violations left, in ${reports}_drc.rpt"
-}
-global_connect
-check_supplies
-
+# ROUTING
+set changed [route_again $before $reports "size recovery"]
 write_stage $::env(OUTPUT)
 
 # REPORTS
 extract_and_annotate $reports.spef
-report_stage_figures $reports [list resized $changed]
+report_stage_figures $reports [list resized $changed steps [expr {$resized + $small}]]

@@ -123,3 +123,21 @@ set rvt_floor_pct 30
 # SIZE RECOVERY
 set resize_thresholds {200 120 80 50 30}         ;# ps of setup slack, one pass each
 set resize_slew_ceiling 60                        ;# ps; a cell with a slower edge keeps its size
+
+# SMALL SIZES
+# Families with an xp size of their own function, by their share of the standard-cell power. The ceiling is a power
+# guard on the small size's edge: below it a swap keeps at least half its saving with four fanout pins at the slower
+# edge, INVx1 to INVxp67 being the closest case. The load bounds hold each small size at SS to 0.8 of the load at which
+# its edge reaches the library's 320 ps. Both are derived in the run record.
+set small_size_families {XNOR2 XOR2 INV NOR2 NAND2 OAI21 AOI21}
+set small_size_thresholds {100 40 15}            ;# ps of setup slack, one pass each
+set small_size_slew_ceiling 160                   ;# ps at SS
+set small_size_margins {max 10 min 5}             ;# ps above the floors; routing again moved trial T1's worst path 5.3 ps
+set small_size_load_bounds {
+  XNOR2xp5 8.9  XOR2xp5 8.9
+  INVxp67 12.0  INVxp33 6.0
+  NOR2xp67 12.1  NOR2xp33 6.1
+  NAND2xp67 11.6  NAND2xp5 11.8  NAND2xp33 5.9
+  OAI21xp5 9.0  OAI21xp33 6.0
+  AOI21xp5 9.0  AOI21xp33 6.0
+}
