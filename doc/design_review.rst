@@ -370,3 +370,78 @@ were worked again and hold.
        63.8 mW limit (specification, section Power).
      - sign-off power on the sustained window, with the SRAM clock pins
        toggling at a quarter of ``clk``
+
+Release 3.1
+-----------
+
+The release 3.1 part of the plan, power sizing with the small sizes in the
+size-recovery stage, was reviewed once by a reviewer with no part in it, who
+was given only the requirements, the plan and the installed cell library.
+Five findings were shown and the plan was fixed, rows 30 to 34 (the review's
+findings 22 to 26). The review confirmed the library figures that the plan
+rests on (XNOR2x2 against XNOR2xp5 internal energy about 2.5 to 1 at TT,
+0.97 fF inputs on both, 23 fF against 92 fF maximum capacitance), and found
+that setup at SS does not block swaps on lightly loaded nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 36
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 30
+     - The stage's slew rule fails under either reading. A carry-save sum
+       bit loads an XNOR2xp5 with 1.6 to 2.1 fF, which gives 55 to 70 ps at
+       SS (RVT), so the 60 ps data ceiling admits almost no swap. With the
+       library's 320 ps limit and the 23 fF capacitance rule instead, an
+       XNOR2xp5 on a 15 fF net passes and reaches about 430 ps at SS.
+     - serious
+     - The ceiling on the small size's edge is a power guard, derived from
+       the library's energy tables (160 ps at SS), and a load bound for each
+       small master keeps its edge at SS below 0.8 of the load at which it
+       reaches 320 ps (8.9 fF for XNOR2xp5).
+     - sign-off slew, capacitance and fanout checks on the routed release
+       3.1 block; the stage's log of swaps refused on load and on slew
+   * - 31
+     - A smaller XNOR can break hold. XNOR2x2 has a buffered output and
+       XNOR2xp5 has none. At FF and 1.44 fF the fastest arc falls from 17.6
+       to 11.9 ps, so a path through two swapped cells that hold repair
+       padded to +5 ps goes to -4.6 ps.
+     - serious
+     - Hold at FF and SS is checked after each swap against the floor of
+       the threshold recovery, with a margin for the wires that are routed
+       again. No stage after it adds hold buffers.
+     - sign-off hold at FF and SS on the routed release 3.1 block; the
+       stage's log of swaps put back on hold
+   * - 32
+     - The miss path could not reach a release run. With the target given
+       an own check, a release with the target missed cannot also have
+       every own check passing.
+     - serious
+     - The target has an own check that fails above 37.0 mW. A failing own
+       check whose row stands in ``tb/pending`` under a key without a colon
+       is printed as open and lets ``make signoff`` exit 0; any other
+       failure stops it.
+     - ``make check-standard-cell-power`` and its bad cases (R6's figure,
+       a missing figure, an estimated one); the own-checks run with and
+       without the row
+   * - 33
+     - MAJ and most other families have no small size of the same
+       function. MAJIxp5 is inverting, so it cannot replace MAJx2, and AND,
+       OR, AO and OA have no ``xp`` size at all.
+     - minor
+     - The stage is limited to XOR2, XNOR2 and the inverting families with
+       an ``xp`` size of their own function and pins.
+     - the run record's table of families let in, with the router's pin
+       access and DRC lines
+   * - 34
+     - Two baselines for one target. Sign-off gave 38.43 mW and the own
+       check 38.390 mW in run R6, so a saving of 1.40 mW lands on either
+       side of 37.0 mW.
+     - minor
+     - The target is judged on the own idle-power check's full-load figure,
+       and both R6 values are given.
+     - the own standard-cell check in the release run
