@@ -400,11 +400,15 @@ that setup at SS does not block swaps on lightly loaded nets.
        XNOR2xp5 on a 15 fF net passes and reaches about 430 ps at SS.
      - serious
      - The ceiling on the small size's edge is a power guard, derived from
-       the library's energy tables (160 ps at SS), and a load bound for each
-       small master keeps its edge at SS below 0.8 of the load at which it
-       reaches 320 ps (8.9 fF for XNOR2xp5).
-     - sign-off slew, capacitance and fanout checks on the routed release
-       3.1 block; the stage's log of swaps refused on load and on slew
+       the library's energy tables for each family and flavour (at SS, 140
+       ps for RVT XNOR2 and XOR2, 70 ps for RVT INV, 20 to 60 ps for LVT and
+       SLVT), and a load bound for each small master keeps its edge at SS
+       below 0.8 of the load at which it reaches 320 ps (8.9 fF for
+       XNOR2xp5).
+     - ``make check-small-size-settings``, which derives both from the
+       Liberty tables again, and its bad case; sign-off slew, capacitance
+       and fanout checks on the routed release 3.1 block; the stage's log of
+       swaps refused on load and on slew
    * - 31
      - A smaller XNOR can break hold. XNOR2x2 has a buffered output and
        XNOR2xp5 has none. At FF and 1.44 fF the fastest arc falls from 17.6

@@ -124,14 +124,15 @@ proc small_master {function inst} {
   return $best
 }
 
-# A swapped cell goes back when its edge at SS is slower than the power guard, or its net's load at SS is over the
-# bound that keeps the small size's edge inside the library's limit.
+# A swapped cell goes back when its edge at SS is slower than its family's power guard, or its net's load at SS is
+# over the bound that keeps the small size's edge inside the library's limit.
 proc small_size_refusal {swapped} {
-  global small_size_slew_ceiling small_size_load_bounds refused_on
+  global small_size_slew_ceilings small_size_load_bounds refused_on
   set scene [sta::find_scene SS]
   set refused {}
   dict for {inst master} $swapped {
-    regexp {^(.+)_ASAP7_75t_} [[$inst getMaster] getName] -> base
+    regexp {^((.+?)(?:xp[0-9]+|x[0-9]+))_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base function flavour
+    set ceiling [dict get $small_size_slew_ceilings $function $flavour]
     foreach pin [output_pins $inst] {
       set load [expr {[[$pin net] capacitance $scene max] * 1e15}]
       if {$load > [dict get $small_size_load_bounds $base]} {
@@ -139,7 +140,7 @@ proc small_size_refusal {swapped} {
         lappend refused $inst
         break
       }
-      if {[get_property $pin slew_max] > $small_size_slew_ceiling} {
+      if {[get_property $pin slew_max] > $ceiling} {
         dict incr refused_on slew
         lappend refused $inst
         break

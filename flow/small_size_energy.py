@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Derives small_size_slew_ceiling and small_size_load_bounds of flow/settings.tcl from the ASAP7 NLDM tables.
+# Derives small_size_slew_ceilings and small_size_load_bounds of flow/settings.tcl from the ASAP7 NLDM tables.
 import argparse
 import bisect
 import collections
@@ -350,46 +350,60 @@ def main():
                 f"receivers' extra TT energy reaches half the saving ('-' if not below {limit:g} ps), and the cost "
                 f"with n = {FANOUTS[-1]} at the RVT bound (% of the saving)", ["large", "small"] + list(FLAVOURS), rows)
 
-    # CEILING
-    worst = min(crossings, key=crossings.get, default=None)
-    ceiling = int(crossings[worst][0] // 10 * 10) if worst else int(limit // 10 * 10)
-    if worst:
-        print(f"\nlowest slew {crossings[worst][0]:.1f} ps at SS: {worst[0]} {worst[1]} to {worst[2]}, "
-              f"n = {worst[3]} of {crossings[worst][1]}")
-    else:
-        print(f"\nno pair loses half its saving below {limit:g} ps")
-    for flavour in FLAVOURS:
-        lowest = min((slew for key, (slew, _) in crossings.items() if key[0] == flavour), default=None)
-        print(f"lowest {flavour}: " + (f"{lowest:.1f} ps" if lowest else "none below the limit"))
-    print(f"slew_ceiling_ps {ceiling}")
+    # CEILINGS
+    # One ceiling per family and flavour, the lowest slew at which any of its pairs loses half its saving.
+    tags = {"RVT": "R", "LVT": "L", "SLVT": "SL"}
+    ceilings, rows = {}, []
+    for family in FAMILIES:
+        row = [family]
+        for flavour in FLAVOURS:
+            found = [(slew, key) for key, (slew, _) in crossings.items()
+                     if key[0] == flavour and key[1].startswith(family) and key[1][len(family)] == "x"]
+            slew, key = min(found, default=(limit, None))
+            ceilings[family, tags[flavour]] = int(slew // 10 * 10)
+            row.append(f"{ceilings[family, tags[flavour]]} " + (f"({key[1]}, n = {key[3]})" if key else "(none)"))
+        rows.append(row)
+    print_table("CEILINGS: SS slew (ps) below which every pair of the family keeps half its saving with up to "
+                f"{FANOUTS[-1]} receivers, rounded down to 10 ps", ["family"] + list(FLAVOURS), rows)
+    print("slew_ceilings {" + " ".join(f"{family} {{" + " ".join(f"{tag} {ceilings[family, tag]}" for tag in tags.values())
+                                    + "}" for family in FAMILIES) + "}")
     print("load_bounds {" + " ".join(f"{base} {bound:.1f}" for base, bound in bounds.items()) + "}")
 
     # CHECK
     if arguments.check:
-        return check(arguments.check, ceiling, bounds)
+        return check(arguments.check, ceilings, bounds)
     return 0
 
 
-def check(path, ceiling, bounds):
+def check(path, ceilings, bounds):
     try:
         with open(path) as settings:
             text = settings.read()
     except OSError as error:
         fail(f"{path} can't be read ({error.strerror})")
-    slew = re.search(r"^set small_size_slew_ceiling\s+(\S+)", text, re.M)
+    slews = re.search(r"^set small_size_slew_ceilings\s*\{\n(.*?)^\}", text, re.M | re.S)
     loads = re.search(r"^set small_size_load_bounds\s*\{([^}]*)\}", text, re.M)
-    words = loads[1].split() if loads else []
+    if not slews or not loads:
+        fail(f"{path}: no small_size_slew_ceilings or no small_size_load_bounds list")
+    entries = re.findall(r"^\s*(\w+)\s*\{([^}]*)\}\s*$", slews[1], re.M)
+    load_words = loads[1].split()
+    if len(entries) != len(slews[1].strip().splitlines()) or any(len(words.split()) % 2 for _, words in entries) \
+            or not load_words or len(load_words) % 2:
+        fail(f"{path}: small_size_slew_ceilings is not a list of families with a ceiling per flavour, or "
+             "small_size_load_bounds not a list of masters and bounds")
     try:
-        given_ceiling = float(slew[1])
-        given_bounds = {base: float(value) for base, value in zip(words[::2], words[1::2])}
-    except (TypeError, ValueError):
-        fail(f"{path}: no numeric small_size_slew_ceiling, or no small_size_load_bounds list")
-    if len(words) % 2 or not words:
-        fail(f"{path}: small_size_load_bounds is not a list of masters and bounds")
+        given_ceilings = {(family, tag): float(value) for family, words in entries
+                          for tag, value in zip(words.split()[::2], words.split()[1::2])}
+        given_bounds = {base: float(value) for base, value in zip(load_words[::2], load_words[1::2])}
+    except ValueError:
+        fail(f"{path}: a ceiling or a bound is not a number")
 
     differences = []
-    if abs(given_ceiling - ceiling) > 0.01:
-        differences.append(f"slew_ceiling: {path} sets {slew[1]} ps, the tables give {ceiling} ps")
+    for key in list(ceilings) + sorted(set(given_ceilings) - set(ceilings)):
+        given, derived = given_ceilings.get(key), ceilings.get(key)
+        if given is None or derived is None or abs(given - derived) > 0.01:
+            differences.append(f"slew_ceilings: {path} sets {' '.join(key)} {'none' if given is None else f'{given:g}'}"
+                               f" ps, the tables give {'none' if derived is None else derived} ps")
     for base in list(bounds) + sorted(set(given_bounds) - set(bounds)):
         given, derived = given_bounds.get(base), bounds.get(base)
         if given is None or derived is None or abs(given - derived) > 0.01:
@@ -397,7 +411,7 @@ def check(path, ceiling, bounds):
                                f"the tables give {'none' if derived is None else f'{derived:.1f}'} fF")
     for difference in differences:
         print(f"FAIL {difference}")
-    print(f"check {path}: {len(differences)} of {1 + len(bounds)} values differ")
+    print(f"check {path}: {len(differences)} of {len(ceilings) + len(bounds)} values differ")
     return 1 if differences else 0
 
 

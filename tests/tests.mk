@@ -32,9 +32,19 @@ ci-function:
 ci-gating: check-clock-gating check-clock-gating-cases check-four-state check-four-state-cases check-stale-words \
   check-stale-words-cases check-register-port check-register-port-cases check-reset-mutant check-reset-mutant-cases \
   check-position-mutant check-position-mutant-cases check-held-word check-held-word-cases check-lane-gates \
-  check-lane-gates-cases
+  check-lane-gates-cases check-small-size-settings check-small-size-settings-cases
 
-# MUTANT 106
+# SMALL SIZES
+# The size-recovery stage's slew ceilings and load bounds must be what the Liberty tables give.
+.PHONY: check-small-size-settings check-small-size-settings-cases
+check-small-size-settings:
+	$(PYTHON) flow/small_size_energy.py --check flow/settings.tcl
+
+check-small-size-settings-cases:
+	$(call expect_failure,settings_small_sizes_wrong,$(PYTHON) flow/small_size_energy.py --check \
+	  tests/cases/settings_small_sizes_wrong.tcl,load_bounds: tests/cases/settings_small_sizes_wrong.tcl sets NAND2xp33)
+
+# MUTANT 107
 .PHONY: check-reset-mutant check-reset-mutant-cases
 check-reset-mutant:
 	@mkdir -p $(CHECKS_DIR)/logs

@@ -1,4 +1,4 @@
-# Settings with the load bound of NAND2xp33 raised from 5.9 to 6.9 fF.
+# Settings with the load bound of NAND2xp33 raised from 5.9 to 6.9 fF and the RVT INV ceiling from 70 to 90 ps.
 # LIBRARIES
 set corner SS
 set threshold_flavours {RVT LVT SLVT}
@@ -126,14 +126,23 @@ set resize_thresholds {200 120 80 50 30}         ;# ps of setup slack, one pass 
 set resize_slew_ceiling 60                        ;# ps; a cell with a slower edge keeps its size
 
 # SMALL SIZES
-# Families with an xp size of their own function, by their share of the standard-cell power. The ceiling is a power
-# guard on the small size's edge: below it a swap keeps at least half its saving with four fanout pins at the slower
-# edge, INVx1 to INVxp67 being the closest case. The load bounds hold each small size at SS to 0.8 of the load at which
-# its edge reaches the library's 320 ps. Both are derived in the run record.
+# Families with an xp size of their own function, by their share of the standard-cell power. A ceiling per family and
+# flavour guards the small size's edge at SS: below it each of the family's swaps keeps at least half its internal
+# energy saving with four receivers of the same flavour at the slower edge. The load bounds hold each small size at SS
+# to 0.8 of the load at which its edge reaches the library's 320 ps, with the RVT bound used for every flavour. Both are
+# derived by flow/small_size_energy.py from the Liberty tables, in the run record.
 set small_size_families {XNOR2 XOR2 INV NOR2 NAND2 OAI21 AOI21}
 set small_size_thresholds {100 40 15}            ;# ps of setup slack, one pass each
-set small_size_slew_ceiling 160                   ;# ps at SS
-set small_size_margins {max 10 min 5}             ;# ps above the floors; routing again moved trial T1's worst path 5.3 ps
+set small_size_margins {max 10 min 5}             ;# ps above the floors; routing again moved trial S1's worst path 5.3 ps
+set small_size_slew_ceilings {
+  XNOR2 {R 140 L 60 SL 40}
+  XOR2 {R 140 L 60 SL 40}
+  INV {R 90 L 30 SL 20}
+  NOR2 {R 80 L 40 SL 30}
+  NAND2 {R 80 L 40 SL 30}
+  OAI21 {R 110 L 50 SL 30}
+  AOI21 {R 100 L 50 SL 30}
+}
 set small_size_load_bounds {
   XNOR2xp5 8.9  XOR2xp5 8.9
   INVxp67 12.0  INVxp33 6.0
