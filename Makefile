@@ -173,7 +173,9 @@ include tests/own_checks.mk
 include tests/units.mk
 
 # POWER BREAKDOWN
-# Sign-off's power by group and for the largest instances, from its instance table.
+# Sign-off's power by group, unit, master and instance, from its instance table.
+POWER_TABLE ?= build/signoff/cdpc/power/instances.tsv
+POWER_MASTERS ?= 40
 .PHONY: power-breakdown
 power-breakdown:
-	$(PYTHON) flow/power_breakdown.py build/signoff/cdpc/power/instances.tsv
+	$(PYTHON) flow/power_breakdown.py $(POWER_TABLE) --masters $(POWER_MASTERS)
