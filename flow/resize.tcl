@@ -181,7 +181,9 @@ foreach function $small_size_families {
 }
 
 # ROUTING
-set changed [route_again $before $reports "size recovery"]
+# A small size's pins sit elsewhere, and beside it an untouched cell's pin can lose the access point that its old wire
+# ends on: the router then stops with DRT-1231. With about 40% of the cells changed, every net is routed again.
+set changed [route_again $before $reports "size recovery" 1]
 write_stage $::env(OUTPUT)
 
 # REPORTS
