@@ -107,6 +107,7 @@ command = "make check-reset-mutant"
 says = "FAIL window: outputs"
 
 [[fault]]
+name = "position_mutant_fill_reset"
 patch = "tests/cases/stale_words_fill_reset.patch"
 command = "make check-position-mutant"
 says = "FAIL outputs:"
