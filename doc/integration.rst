@@ -8,20 +8,77 @@ nothing inside. The ports and registers are tabled in the Nocera-CDPC
 interface notes, and the behaviour behind them is in the Nocera-CDPC
 specification.
 
-These notes describe release 3.0, the 1.2 GHz grade with release 2.1's
-function and clock gates that cut its full-load power, and the releases
-before it where they differ. Every figure names the run that made it.
-Release 3.0 is commit 5b2c093, whose design inputs are those of commit
-479568b, built and signed off by run R6 from a clean clone with ``make``. Release 2.1 (commit 6cfe5df, tag v2.1) added the clamp
-status register to release 2.0.1 in metal only, and release 2.0.1 (commit
-0883cf1) has release 2.0's layout. Each is rebuilt from a clean checkout of
-its commit with ``make signoff``. Releases 1.0 and 1.1 ran at 1.0 GHz and are
-rebuilt from their own commits (381ea4c and 4b3c6e1) the same way.
+These notes describe release 3.1, the 1.2 GHz grade with release 3.0's
+function, clock gates and floorplan in a new layout that draws less power, and
+the releases before it where they differ. Every figure names the run that made
+it. Release 3.1 is commit 2168c33, whose design inputs are those of commit
+2cd2cb9, built by run R7 from a clean clone with ``make`` and signed off by
+the same run. Release 3.0 is commit 5b2c093, whose design inputs are those of
+commit 479568b, built and signed off by run R6 from a clean clone with
+``make``. Release 2.1 (commit 6cfe5df, tag v2.1) added the clamp status
+register to release 2.0.1 in metal only, and release 2.0.1 (commit 0883cf1)
+has release 2.0's layout. Each is rebuilt from a clean checkout of its commit
+with ``make signoff``. Releases 1.0 and 1.1 ran at 1.0 GHz and are rebuilt
+from their own commits (381ea4c and 4b3c6e1) the same way.
 
-Release 3.0's figures are in the next section, in section Power and in the
-README's table of targets. Where the sections from Outline and pins to Views
-give a figure with its run, the figure is that run's (release 2.0.1's layout)
-and was not measured again on release 3.0's layout.
+The sections from Outline and pins to Views give release 3.1's figures, each
+measured on R7's routed database, its views, its sign-off run or the own
+checks on it. The changes sections give what each release changed against
+the one before.
+
+Changes for integration in release 3.1
+--------------------------------------
+
+Release 3.1 is a new layout of release 3.0's RTL. Synthesis, floorplan, power
+grid, scan insertion, placement, clock tree and timing repair are release
+3.0's, and only the size-recovery stage changed. After release 3.0's pass it
+steps cells of the XNOR2, XOR2, INV, NOR2, NAND2, OAI21 and AOI21 families
+down to their ``xp`` sizes where the timing allows, which saves power. In R7
+the stage added or changed 23,758 cells and routed all 55,309 signal nets
+again, and the R7 netlist holds 23,059 cells at an ``xp`` size. The ports, pin
+edges, register map, ID (0x4344_0204), latency, throughput, scan chain order
+and clock gates are release 3.0's, so software, the chip's traffic and its
+scan patterns see no change. The scan chains are stitched before placement, so
+their order is release 3.0's. The netlist, parasitics, timing models and
+abstract are written again from the new layout, and the chip takes all of them
+from release 3.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.1 (R7)
+     - release 3.0 (R6)
+   * - full-load power, block
+     - 56.05 mW
+     - 59.85 mW
+   * - full-load power, standard cells
+     - 34.63 mW (own idle-power check 34.590 mW)
+     - 38.43 mW (38.390 mW)
+   * - idle power, standard cells
+     - 1.054 mW
+     - 1.064 mW
+   * - standard cells
+     - 55,553, 7,269.0 um2
+     - 55,554, 7,748.8 um2
+   * - worst setup and hold slack at sign-off
+     - +4.4 ps and +13.4 ps
+     - +9.2 ps and +13.2 ps
+   * - static IR drop, VDD and VSS
+     - 0.58% and 0.51%
+     - 0.58% and 0.51%
+   * - clock tree, worst insertion, skew and tree-pin slew
+     - 314.2, 43.0 and 50.6 ps
+     - 315.0, 42.8 and 50.5 ps
+   * - views check, worst difference
+     - 0.226 ps
+     - 0.223 ps
+
+In R7 the die (15,274 um2), the nine scan chains of 5,646 flops, the longest
+of 696, and the 62 spare-cell groups are as in release 3.0. The pin loads and
+the port budgets' slacks of release 3.1 are in sections Clocks and Port
+budgets. Release 3.0's were not measured, so these notes cannot say how far
+the new sizes moved them.
 
 Changes for integration in release 3.0
 --------------------------------------
@@ -43,8 +100,9 @@ sees these:
   where release 2.1's layout kept spare-cell names.
 - The spare cells are placed again, 62 groups of 11 cells, all unused.
 - The tree has a gate level more on the SRAM, configuration and tap-copy
-  branches. Insertion, skew and tree-pin slew are measured again and stay
-  within 350 ps, 80 ps and 60 ps (section Clocks).
+  branches. The own clock-tree check of R6 gives an insertion of 315.0 ps,
+  a skew of 42.8 ps and a tree-pin slew of 50.5 ps, within 350 ps, 80 ps
+  and 60 ps.
 
 The new clock gates are these, 33 at ``TAPS`` = 4. Each passes the edge after
 a cycle in which its enable is high, and every test enable is ``scan_en``.
@@ -142,7 +200,8 @@ Changes for integration in release 2.0
   all 291 signal pins moved: the north edge lies 1.35 um higher, the east
   edge 0.972 um further east, and each pin moved by up to 1.34 um along its
   edge. The M9 supply straps keep their x positions and run 1.35 um longer.
-  The positions are in section Outline and pins.
+  Release 3.0's outline moved the pins again, and section Outline and pins
+  gives release 3.1's positions.
 - The RTL carries the symmetric DAC code range of release 1.1, -127 to
   +127, so the code 8'h80 never reaches the serializer interface.
 - A TAP write on a running lane reaches the lane outputs one cycle later
@@ -150,8 +209,9 @@ Changes for integration in release 2.0
   Configuration changes while a lane runs). ENABLE and DELAY writes, the
   latency of 18 cycles and the ID register are unchanged.
 - ``sc_valid`` now drives one flop per lane, and its load at SS falls from
-  8.39 fF to 0.61 fF. ``csr_addr[1]`` now presents 8.94 fF (section Port
-  budgets).
+  8.39 fF to 0.61 fF. ``csr_addr[1]`` presents 8.94 fF at SS in release
+  2.0's and 2.0.1's views, since its input buffer sits about 49 um inside
+  the north edge.
 - The floorplan holds 62 spare-cell groups for later metal-only changes,
   described below.
 - The drop analysis takes each SRAM at 3.6 mW at full load, 3 mW at 1.0 GHz
@@ -183,8 +243,9 @@ every cell of both grids and in both channels.
      - one group in the middle of each channel
      - 2
 
-Each group's place, as the centre of its NAND2 in um from the die's
-south-west corner, as the own spare-cell check lists it on F4:
+Each group's place in release 2.0's layout, as the centre of its NAND2 in um
+from the die's south-west corner, as the own spare-cell check lists it on F4
+(release 3.0 placed the groups again):
 
 .. csv-table::
    :header: group, x, y, group, x, y, group, x, y
@@ -227,27 +288,27 @@ Outline and pins
      - value
      - from
    * - die
-     - 104.976 x 146.07 um (15,333.8 um2)
-     - F4 database and abstract
+     - 104.76 x 145.8 um (15,274 um2)
+     - R7 database and abstract
    * - core
-     - 102.816 x 143.91 um, 1.08 um inside the die on every side
-     - F4 database
+     - 102.6 x 143.64 um, 1.08 um inside the die on every side
+     - R7 database
    * - sizing rule
      - scan netlist cell area, spare cells included, at 54% utilization,
        core height 1.4 times its width
      - floorplan script
    * - placed cells
-     - 55,080 cells, 7,729.5 um2, 60.31% utilization after routing as
-       sign-off counts it
-     - F4 sign-off
+     - 55,553 cells, 7,269.0 um2, 57.42% utilization after
+       routing as sign-off counts it
+     - R7 sign-off
    * - macros
      - four ``fakeregfile_128x64`` in two facing pairs on the west side,
-       lanes 0 and 1 at y 92.88 to 126.48 um, lanes 2 and 3 at y 19.44 to
-       53.04 um
-     - F4 database
+       lanes 0 and 1 at y 92.88 to 126.48 um, lanes 2 and 3 at y
+       19.44 to 53.04 um
+     - R7 database
 
 Pins sit on the die edge and are 0.3 um deep. The south edge has none.
-Positions are pin centres from the die's south-west corner in the F4
+Positions are pin centres from the die's south-west corner in the R7
 abstract.
 
 .. list-table::
@@ -262,24 +323,24 @@ abstract.
      - ``sc_i`` and ``sc_q`` of lanes 0 and 1 in a north group and of lanes
        2 and 3 in a south group, each group across its SRAM pair;
        ``sc_valid`` between them
-     - north group y 92.8 to 125.3, south group y 20.8 to 53.3,
-       ``sc_valid`` at y 73.0
+     - north group y 92.6 to 125.1, south group y 20.7 to 53.3,
+       ``sc_valid`` at y 72.9
    * - east
      - M4
      - ``dac_valid`` at the north end, then ``dac_i`` and ``dac_q`` sample
        by sample, sample 0 at the north
-     - y 1.6 to 144.4
+     - y 1.6 to 144.2
    * - north
      - M5
      - chains 0 to 3 in the west quarter and 4 to 7 in the east quarter;
        between them the register port, chain 8, ``clk``, ``rst_n``,
        ``reg_clk``, ``reg_rst_n``, ``scan_en`` and ``test_mode``
-     - x 2.7 to 102.3, ``clk`` at x 55.0, ``reg_clk`` at x 27.8
+     - x 2.7 to 102.1, ``clk`` at x 54.9, ``reg_clk`` at x 27.7
 
 That makes 65 pins on the west edge, 129 on the east and 97 on the north.
 
 Supplies. ``VDD`` and ``VSS`` are the block's M9 straps, ten for each net,
-1.6 um wide at a 10.8 um pitch and running from y 1.071 to 144.999 um.
+1.6 um wide at a 10.8 um pitch and running from y 1.071 to 144.729 um.
 ``VSS`` straps start at x 2.28 um and ``VDD`` straps at x 4.28 um. Inside,
 the grid runs from the M1 rails, doubled on M2, through straps on M5
 (2.7 um pitch), M6 and M7 (5.4 um) and M8 and M9 (10.8 um).
@@ -310,25 +371,25 @@ Clocks
    * - ``clk``
      - 1.2 GHz (833 ps)
      - 30 ps setup and 10 ps hold uncertainty in the block's constraints,
-       pin load 1.32 fF at SS and 1.55 fF at FF (F4 Liberty views)
+       pin load 1.37 fF at SS and 1.60 fF at FF (R7 Liberty views)
    * - ``reg_clk``
      - 200 MHz
      - asynchronous to ``clk``, with no phase relation assumed, pin load
-       1.29 fF at SS and 1.52 fF at FF (F4 Liberty views)
+       1.28 fF at SS and 1.51 fF at FF (R7 Liberty views)
    * - both, ``shift`` mode
      - 100 MHz
      - see Scan
 
 Both clock pins enter through a buffer at the pin. The project's own
 clock-tree check gives insertion as the late arrival at the latest register,
-SRAM or clock-gate clock pin, skew as the spread of the mean of early and
-late arrival over the register and SRAM clock pins, and the worst slew at
-the input pins of the running tree (5,868 pins in ``func`` and ``shift``,
-488 in idle). On run F4 ``func`` and ``shift`` give the same figures at
-every corner. Idle is ``func`` with every lane disabled, where only the
-free-clock registers are clocked and their skew is judged alone. The
-Liberty views give the path from the ``clk`` pin to the registers that
-chip-level timing uses.
+SRAM or clock-gate clock pin, skew as the spread of the mean of early and late
+arrival over the register and SRAM clock pins, and the worst slew at the input
+pins of the running tree (6,082 pins in ``func`` and ``shift``, 238 in idle).
+On run R7 ``func`` and ``shift`` give the same figures at every corner. Idle
+is ``func`` with every lane disabled, where only the free-clock registers are
+clocked and their skew is judged alone. The figures below are the own check's
+on run R7 with sign-off's parasitics. The Liberty views give the path from the
+``clk`` pin to the registers that chip-level timing uses.
 
 .. list-table::
    :header-rows: 1
@@ -340,33 +401,34 @@ chip-level timing uses.
      - worst tree pin slew (ps)
      - Liberty ``clk`` tree path (ps)
    * - SS
-     - 282.7, 33.9
-     - 280.8, 11.6
-     - 107.5, 9.6
-     - 48.2
-     - 213.9 to 286.4
+     - 314.2, 43.0
+     - 304.8, 5.5
+     - 104.9, 5.6
+     - 50.6
+     - 232.9 to 321.1
    * - TT
-     - 213.1, 25.9
-     - 213.1, 11.2
-     - 82.0, 8.0
-     - 41.1
+     - 236.5, 33.0
+     - 229.5, 5.1
+     - 80.1, 5.3
+     - 44.7
      - no TT view
    * - FF
-     - 176.1, 23.8
-     - 176.1, 11.9
-     - 68.1, 7.4
-     - 39.4
-     - 132.6 to 169.0
+     - 195.2, 27.8
+     - 187.6, 5.2
+     - 66.8, 5.7
+     - 43.7
+     - 144.7 to 187.4
 
-The worst slew is at a bank-clock leaf buffer input
-(``clkbuf_leaf_4_bank_clock/A``) at every corner, 11.8 ps inside the kit's
-60 ps at SS, where release 1.x left 0.7 ps. In idle the worst is 41.9 ps at
-SS. Sign-off reads only register clock pins, at TT, and finds at most
-35.3 ps. The F4 sign-off also reports a clock skew of 31.9 ps, a spread of
-13.9 ps over the 212 port registers on ``clk`` at SS, and mean arrivals over
-the registers of 241.6, 182.0 and 148.9 ps on ``clk`` and 92.6, 70.3 and
-58.1 ps on ``reg_clk`` (SS, TT, FF). The Liberty ``reg_clk`` tree path is
-78.8 to 100.1 ps at SS and 50.7 to 62.9 ps at FF.
+The worst slew is at ``clkbuf_leaf_1_u_lane1.clock_regs/A`` at every corner,
+9.4 ps inside the kit's 60 ps at SS, where release 1.x left 0.7 ps. In idle
+the worst is 35.8 ps at SS. Sign-off reads only register clock pins, at TT,
+and finds at most 33.1 ps. The R7 sign-off also reports a clock skew of 43.0
+ps and a spread of 20.6 ps over the 212 port registers on ``clk`` at SS in
+``func`` (25.3 ps over 5,568 in ``shift``). Static timing of R7 with
+sign-off's parasitics gives mean arrivals over the registers of 266.9, 201.4,
+164.9 ps on ``clk`` and 93.1, 70.9, 58.7 ps on ``reg_clk`` (SS, TT, FF). The
+Liberty ``reg_clk`` tree path is 79.9 to 97.9 ps at SS and 50.9 to 61.6 ps at
+FF.
 
 Matching X and Y. The two instances have the same tree, so at one corner
 their insertion from the ``clk`` pin is the same but for on-chip variation. If
@@ -374,10 +436,10 @@ the chip holds both instances together to the block's limits, 350 ps of
 insertion and 80 ps of skew, then:
 
 - The spine's arrivals at the two ``clk`` pins may differ by at most 80 ps
-  less the block's own skew. With the own check's F4 figures that is
-  46.1 ps at SS, 54.1 ps at TT and 56.2 ps at FF.
+  less the block's own skew. With the own check's R7 figures that is
+  37.0 ps at SS, 47.0 ps at TT and 52.2 ps at FF.
 - Counted from a spine point shared by both instances, the spine may add at
-  most 350 ps less the block's insertion, which is 67.3 ps at SS in F4.
+  most 350 ps less the block's insertion, which is 35.8 ps at SS in R7.
 
 We therefore feed both ``clk`` pins from one spine node through matched
 branches, with the same buffer, wire length and layer for each. ``reg_clk``
@@ -479,20 +541,18 @@ minimum delay is 0 ns.
      - ``BUFx2_ASAP7_75t_R``
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are held low. Within these
-budgets the block leaves, at SS on F4, +87.1 ps on ``sc_*`` (``sc_valid``
-into the capture flop of lane 3), +89.7 ps on ``dac_*`` (``dac_valid``),
-+2,473.0 ps on the ``csr_*`` inputs and +2,716.9 ps on its outputs. The
-crossing from ``reg_clk`` to ``clk`` leaves +222.2 ps under its 833 ps
-bound. Input loads in the F4 Liberty view at SS are 0.59 to 3.06 fF, except
-``csr_addr[1]`` at 8.94 fF, whose input buffer sits about 49 um inside the
-north edge.
+budgets the block leaves, at SS on R7, +69.5 ps on ``sc_*`` (``sc_valid`` into
+the capture flop of lane 3), +88.0 ps on ``dac_*`` (``dac_valid``), +2,551.4
+ps on the ``csr_*`` inputs and +2,729.3 ps on its outputs. The crossing from
+``reg_clk`` to ``clk`` leaves +180.9 ps under its 833 ps bound. Input loads in
+the R7 Liberty view at SS are 0.58 to 3.30 fF.
 
 The Liberty views refer every port arc to the ``clk`` or ``reg_clk`` pin and
 include the block's own clock tree and its 5% OCV derate. Every
 clock-to-output arc has a late arc for setup and an early one for hold. Their
-figures in release 2.0.1, at the loads above, are as follows, with the worse
+figures in release 3.1, at the loads above, are as follows, with the worse
 of rise and fall and the worst port of each group (own views check on the
-F4 views, runs/views.rst):
+R7 views):
 
 .. list-table::
    :header-rows: 1
@@ -503,32 +563,32 @@ F4 views, runs/views.rst):
      - FF (ps)
    * - ``sc_i``, ``sc_q``
      - setup, hold
-     - -3.8, 133.0
-     - -31.0, 104.3
+     - 13.7, 146.9
+     - -35.1, 114.3
    * - ``sc_valid``
      - setup, hold
-     - 61.3, 118.6
-     - -3.1, 92.7
+     - 45.0, 141.4
+     - -16.9, 111.0
    * - ``dac_*``
      - clock to output, late
-     - 386.9 to 458.6
-     - 217.8 to 254.3
+     - 420.7 to 494.2
+     - 236.6 to 279.8
    * - ``dac_*``
      - clock to output, early
-     - 329.8 to 401.1
-     - 186.9 to 222.6
+     - 354.8 to 424.7
+     - 202.8 to 243.9
    * - ``csr_*`` inputs
      - setup, hold
-     - 396.4, 9.2
-     - 182.3, 18.4
+     - 318.7, 1.1
+     - 138.1, 19.4
    * - ``csr_ack``, ``csr_rdata``
      - clock to output, late
-     - 243.7 to 341.8
-     - 132.1 to 174.8
+     - 249.7 to 332.3
+     - 133.0 to 170.8
    * - ``csr_ack``, ``csr_rdata``
      - clock to output, early
-     - 209.1 to 291.5
-     - 113.9 to 150.4
+     - 211.3 to 280.7
+     - 114.0 to 146.2
 
 The hold figures on ``sc_*`` come from the block's clock insertion, which
 puts its capture well after the edge at its ``clk`` pin. The shaper's
@@ -536,18 +596,18 @@ registers therefore need a clock about as late as the block's own registers,
 or the chip adds hold delay on these inputs.
 
 Hold at the chip is checked with ``cdpc_FF.lib``, at the FF corner together
-with the chip's own FF cells. FF is where hold binds: the fast cells give
-the shortest data paths, and the block's own hold slack is +10.1 ps at FF
-against +55.0 ps at SS. A view is only ever used with the chip's cells at
-its own corner. The SS view has the larger hold figures on the inputs, since
-the block's insertion is longer at SS, so a chip that also checks hold at SS
-uses ``cdpc_SS.lib`` there. There is no TT view.
+with the chip's own FF cells. FF is where hold binds: the fast cells give the
+shortest data paths, and the block's own hold slack is +13.4 ps at FF against
++54.5 ps at SS (R7, ``func``). A view is only ever used with the chip's cells
+at its own corner. The SS view has the larger hold figures on the inputs,
+since the block's insertion is longer at SS, so a chip that also checks hold
+at SS uses ``cdpc_SS.lib`` there. There is no TT view.
 
-A hold check at a receiver of ``dac_*``, ``csr_*`` or ``scan_out`` reads
-the early arcs, which follow the block's earliest change within 0.22 ps. The
-chip therefore keeps no hold margin of its own for the block's outputs, as
-it had to with release 2.0's views, whose single late arc put the earliest
-change up to 21.8 ps late on ``dac_*`` at FF and 42.0 ps at SS.
+A hold check at a receiver of ``dac_*``, ``csr_*`` or ``scan_out`` reads the
+early arcs, which follow the block's earliest change within 0.20 ps in R7. The
+chip therefore keeps no hold margin of its own for the block's outputs, as it
+had to with release 2.0's views, whose single late arc put the earliest change
+up to 21.8 ps late on ``dac_*`` at FF and 42.0 ps at SS.
 
 Power
 -----
@@ -556,50 +616,57 @@ Power
    :header-rows: 1
 
    * - figure
+     - release 3.1 (R7)
      - release 3.0 (R6)
-     - release 2.1 (E2)
      - from
    * - full load, standard cells
-     - 38.43 mW, 4.26 mW of it in the clock network
-     - 39.01 mW, 4.43 mW in the clock network
-     - sign-off power; own idle-power check 38.390 mW
+     - 34.63 mW, 4.64 mW of it in the clock network;
+       own idle-power check 34.590 mW
+     - 38.43 mW, 4.26 mW of it in the clock network; own idle-power check
+       38.390 mW
+     - sign-off power
    * - full load, SRAMs
      - 21.42 mW: 7.02 mW as their Liberty view gives it, each port
        clocked once in four cycles, and 3.6 mW each on top (an estimate)
-     - 40.82 mW: 26.42 mW and 3.6 mW each
+     - 21.42 mW: 7.02 mW and 3.6 mW each
      - sign-off power
    * - full load, block
-     - 59.85 mW, against 63.8 mW at most
-     - 79.83 mW
+     - 56.05 mW, against 63.8 mW at most
+     - 59.85 mW
      - sign-off power
    * - idle, standard cells
-     - 1.064 mW, 2.77% of full load, within 15% of full load and
+     - 1.054 mW, 3.05% of full load, within 15% of full load and
        within 4.59 mW
-     - 1.324 mW, 3.39%
+     - 1.064 mW, 2.77%
      - own idle-power check
    * - static IR drop
      - 0.58% on VDD and 0.51% on VSS, each SRAM at its Liberty power
-       plus 3.6 mW (an estimate)
-     - 1.09% and 0.96%
-     - sign-off ir; own drop check 0.80% / 0.69%
+       plus 3.6 mW (an estimate); own drop check 0.80% and 0.69%
+     - 0.58% and 0.51%; own drop check 0.80% and 0.69%
+     - sign-off ir
+
+Release 3.0's 4.26 mW was grouped before ``make power-breakdown`` counted the
+tree's delay buffers (``delaybuf_*``) in the clock network. R7's 4.64 mW
+counts them, and without them R7's clock network draws 4.26 mW.
 
 Sign-off reads power at TT on the bench's sustained window, all four lanes at
 full rate with ``reg_clk`` at 5.024 ns, with the routed netlist and its
 parasitics. The SRAMs' Liberty view charges its energy on each clock edge, so
 their share follows the port gates; the 3.6 mW on top of it is the
 specification's full-load figure and is kept although reads fell to one in
-four. The own idle-power check reads the same window and the idle
-window of the same run, and its full-load figure equals sign-off's
+four. The own idle-power check reads the same window and the idle window of
+the same run, and its full-load figure lies within 0.04 mW of sign-off's
 standard-cell part.
 
-Sign-off's IR check takes that power, with each SRAM at its Liberty power
-plus 3.6 mW, its full-load figure at 1.2 GHz, and feeds each net over its ten
-M9 pin shapes. The worst drop is at the lane 2 SRAM. The own drop check,
-kept as an own test, takes the same SRAM power in OpenROAD's grid analysis
-with that tool's default voltage sources and reads the higher figure. The
-chip's limit of 3% per rail covers the whole path from the chip supply to
-every cell, so the drop of the chip grid at the block's M9 pins and the
-block's own drop add, with both instances at full load.
+Sign-off's IR check takes that power, with each SRAM at its Liberty power plus
+3.6 mW, its full-load figure at 1.2 GHz, and feeds each net over its ten M9
+pin shapes. In R7 the worst drop on both nets is at the SRAM of lane 2
+(``u_lane2.u_delay_line.u_sram.u_macro``). The own drop check, kept as an own
+test, takes the same SRAM power in OpenROAD's grid analysis with that tool's
+default voltage sources and reads the higher figure. The chip's limit of 3%
+per rail covers the whole path from the chip supply to every cell, so the drop
+of the chip grid at the block's M9 pins and the block's own drop add, with
+both instances at full load.
 
 Scan
 ----
@@ -616,20 +683,16 @@ odd number of flops inverts.
      - clock
      - flops
      - at ``scan_out``
-   * - 0, 1, 3, 4, 6
+   * - 0, 1, 2, 3, 4, 5, 6, 7
      - ``clk``
-     - 690 each
+     - 696 each
      - upright
-   * - 2, 5, 7
-     - ``clk``
-     - 691 each
-     - inverted
    * - 8
      - ``reg_clk``
-     - 77
-     - inverted
+     - 78
+     - upright
 
-These lengths are from the own scan shift check on run F4 (5,600 flops in
+These lengths are from the own scan shift check on run R7 (5,646 flops in
 all).
 
 In ``shift`` mode both clocks run at 100 MHz and ``test_mode`` is held high
@@ -641,11 +704,11 @@ delays of the table above. Its paths to the ``reg_clk`` chain are bounded by
 one shift period, with hold off as on every ``clk`` to ``reg_clk`` path. In
 capture cycles the reset pins act directly on the synchronous resets and
 stay high unless a pattern means to reset. Sign-off accepts these bypass
-paths (1,051 crossings in F4) on the reason in a crossing entry of their
-own, without verifying them.
+paths (819 crossings in R7) on the reason given in a crossing entry
+of their own, without verifying them.
 
-The figures below are from static timing of the F4 database in
-``shift`` mode with sign-off's parasitics, over the 5,605 SE pins of the
+The figures below are from static timing of the R7 database in
+``shift`` mode with sign-off's parasitics, over the 5,684 SE pins of the
 scan flops and clock gates.
 
 .. list-table::
@@ -655,26 +718,26 @@ scan flops and clock gates.
      - SS (ps)
      - FF (ps)
    * - setup to ``clk`` flops
-     - +7,827.2
-     - +8,592.0
+     - +6,714.9
+     - +8,137.7
    * - setup to ``reg_clk`` flops
-     - +8,565.2
-     - +8,996.7
+     - +8,127.5
+     - +8,812.4
    * - hold
-     - +103.6
-     - +49.3
+     - +100.7
+     - +36.5
    * - worst slew at an SE pin
-     - 85.7
-     - 83.9
+     - 92.9
+     - 75.1
 
-The tree takes about 1.65 ns from the pin's buffer at SS and 0.93 ns at FF,
+The tree takes about 2.75 ns from the pin's buffer at SS and 1.37 ns at FF,
 since the flow bounds it only by 5 ns. That suits a 100 MHz shift but not
 an at-speed capture.
 
 Views
 -----
 
-``make views`` builds the views from the final database, which is run F4's.
+``make views`` builds the views from the final database, which is run R7's.
 
 .. list-table::
    :header-rows: 1
@@ -733,7 +796,7 @@ OCV (Hand-off views, section Timing models).
   derate, for the chip's tree builder.
 - The own views check compares every port's latest and earliest arrival
   and every input check with the routed database at SS and FF, within
-  1.0 ps, and the worst difference is 0.22 ps.
+  1.0 ps, and on R7's views the worst difference is 0.226 ps.
 
 What is an estimate. The SRAM has a typical-only Liberty view, which the
 constraints derate by a further 10%. Every figure that rests on it is an
