@@ -307,6 +307,58 @@ Liberty view is an estimate.
      - 55,554
      - 7,748.8
 
+   * - W1
+     - R6's recovered database, trial stage
+     - 4
+     - size recovery with the small sizes under one 90 ps ceiling and
+       provisional bounds, routed (0 DRC, no pin without access), sign-off
+       power 55.915 mW, standard cells 34.494 mW; setup fell 5.3 ps below
+       the floor after routing, so the stage gained margins
+     - +5.1
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 0
+     - 55,554
+     - 7,256.8
+   * - W4
+     - d5fba87, clean clone
+     - 4
+     - stopped after the threshold recovery when the single 160 ps ceiling
+       was replaced; its recovered database is B1's
+     - +7.2
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 55,553
+     - 7,823.2
+   * - B1
+     - W4's recovered database, stages of 5b2c093
+     - 4
+     - release 3.0's size recovery and fill, sign-off power 59.858 mW,
+       standard cells 38.434 mW: the before column of release 3.1
+     - +7.5
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 55,553
+     - 7,748.7
+   * - R7
+     - 2168c33, design inputs of 2cd2cb9 (release 3.1)
+     - 4
+     - clean clone of dc5beca, size recovery again at e5837a0 and
+       2cd2cb9, ``make gds views``, ``signoff run --record``, then ``make
+       signoff`` SIGNOFF PASS with every own check, ``--release`` PASS
+     - +4.4
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 55,553
+     - 7,269.0
+
 Records
 -------
 
@@ -318,12 +370,14 @@ Records
   ``shift`` and the hold margin.
 - ``views.rst``: the hand-off views of release 2.0.1, their timing models with
   early arcs against the routed block, and release 2.0's models beside them.
-- ``power.rst``: runs F6a, H1 and R6, release 3.0's power recovery, the
-  power by group before and after, the gain of each change, what failed on
-  the way, and every target before and after.
+- ``power.rst``: runs W1, W4, B1 and R7, release 3.1's power sizing with
+  the small sizes, its derivation, the families let in, the router's lines,
+  the power by group, master and family before and after, the logic growth
+  of release 3.0 and every target before and after; runs F6a, H1 and R6,
+  release 3.0's power recovery.
 - ``release.rst``: runs R1 to R6, ``make signoff`` on a clean clone of
   each release commit, runs F5 and R4, the sign-off of release 2.0.1, and
-  run R5, release 2.1, and run R6, release 3.0.
+  run R5, release 2.1, run R6, release 3.0, and run R7, release 3.1.
 - ``eco2.rst``: runs X1 to X3 and E2, the release 2.1 ECO in metal only,
   the spare cells used, the clock leaves and chains of the new flops, what
   failed on the way, and the figures before and after.

@@ -443,3 +443,99 @@ passed, so the project's own row changes no verdict.
 
 Release 3.0 is commit 5b2c093 (tag v3.0). The figures of the README, the
 integration notes and ``power.rst`` are this run's.
+
+Release 3.1
+-----------
+
+Run R7 is release 3.1. A clean clone of commit dc5beca beside the locked
+limits, with an empty build folder and an empty home folder, ran ``make gds
+views`` on 8 threads. Every stage up to the threshold recovery gave run
+W4's database, and the size-recovery stage stopped in its detailed route on
+DRT-1231 (``power.rst``, section Pin access and routing). The clone was
+brought to commit e5837a0, whose retry in the same session did not
+converge, and then to commit 2cd2cb9, which routes every net again after
+the stage. Each time ``make`` reran the ECO stage, whose script had changed
+and whose database came out the same, so the threshold recovery did not
+run again, and then the size recovery. At 2cd2cb9 the size recovery took
+2,384 s and fill, GDS and views another 5 minutes. The layout's own report
+after the size recovery:
+
+::
+
+    wns_ps 4.4
+    hold_wns_ps 13.4
+    hold_wns_SS_ps 54.5
+    cells 55553
+    cell_area_um2 7269.0
+    insertion_SS_ps 314.2
+    resized 23758
+    steps 31933
+
+The figures differ from release 3.0's, so the clone's first sign-off run
+was ``signoff run --record`` (692 s), which wrote them into
+``runs/signoff.csv``. It failed on one check of the configuration:
+
+::
+
+    ERROR faults       0 of 1 items passed, 0 s
+    figures: ... cell_area_um2=7269 wire_length_um=2.0092e+05 power_mw=56.055
+      setup_slack_ns=0.004357 hold_slack_ns=0.013375 ...
+    SIGNOFF FAIL cdpc (not signed off): 28 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+The faults check reads ``each [[fault]] needs a name, or a patch, of its
+own``: the fill-reset patch stood in two faults, one for the delay-line
+check and one for the mutant 6 proof. The second got a name. The own
+idle-power check on that run's parasitics read 34.590 mW, so the
+standard-cell row left ``tb/pending``. Those three files and the layout
+pictures are commit 2168c33. The clone was brought to it, with no design
+input changed, and ``make signoff`` found the layout and views up to date
+and ran the sign-off and the own checks:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  power        4 of 4 items passed, 390 s
+    PASS  bench        16 of 16 items passed, 403 s
+    PASS  ir           2 of 2 items passed, 504 s
+    PASS  mutants      2 of 2 items passed, 618 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       31 of 31 items passed, 410 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS cdpc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The own checks, in the same run (``make signoff`` took 2,379 s and exited
+0):
+
+::
+
+    RESULT scan_shift PASS chains 9 flops 5646 longest 696
+    RESULT four_state PASS taps 2-4 cycles_after_reset 1431 unknown_outputs 0 unknown_state 0
+    RESULT clock_tree PASS insertion_ps 314.2 skew_ps 43.0 slew_ps 50.6
+    RESULT vt_mix PASS slvt_pct 3.09 rvt_pct 93.48 lvt_pct 3.43 cells 55553
+    RESULT idle_power PASS ratio_pct 3.05 idle_mw 1.054 idle_limit_mw 4.59 workload_mw 34.590 corner TT
+    RESULT standard_cell_power PASS workload_mw 34.590 limit_mw 37.0 corner TT
+    RESULT ir_drop PASS vdd_pct 0.80 vss_pct 0.69 sram_mw 5.35 corner TT
+    RESULT clock_gating PASS taps 2-4 flush_edges 16 drain_edges 16 disables_measured 17 5 sram_port_edges 100 400
+    RESULT stale_words PASS proof k-induction depth 6
+    RESULT held_word PASS seeds 2 of 2 delay 137 lane_edges 4096 read_edges 1024 write_edges 1024
+    RESULT lane_gates PASS taps 4,3,2 port_resets 18 landed 14 next_cycle 4 abandoned 4
+    RESULT spare_cells PASS groups 62 share_pct 1.06
+    RESULT views PASS every port's latest and earliest arrival, setup and hold within 1.0 ps at SS and FF, worst 0.226 ps
+
+``signoff run --release`` ran beside it on the same build, with its own
+output folder (1,255 s):
+
+::
+
+    PASS  faults       31 of 31 items passed, 400 s
+    SIGNOFF PASS cdpc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``.ci/run`` on a clean clone of 2168c33 with an empty home folder passed
+its 7 steps in 18.6 minutes.
+
+Release 3.1 is commit 2168c33 (tag v3.1), whose design inputs are those
+of 2cd2cb9. The figures of the README, the integration notes and
+``power.rst`` are this run's. We did not build release 3.1 a second time
+from a clean clone of 2168c33 with an empty build folder: a second clean
+clone of e5837a0 was started beside R7 and stopped in its routing stage to
+give R7 the machine.
