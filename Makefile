@@ -172,6 +172,16 @@ include tests/own_checks.mk
 
 include tests/units.mk
 
+# INTEGRATION NOTES
+# The notes' figures are read off a built and signed-off tree (layout, views, sign-off run and own checks) and put
+# into the draft. RELEASE_COMMIT names the release that the notes describe.
+RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD)
+.PHONY: integration-notes
+integration-notes:
+	flow/integration/measure.sh build build/integration
+	$(PYTHON) flow/integration/fill.py flow/integration/draft.rst build/integration/figures.txt build/integration/notes.rst
+	sed 's/{{release_commit}}/$(RELEASE_COMMIT)/g' build/integration/notes.rst > doc/integration.rst
+
 # POWER BREAKDOWN
 # Sign-off's power by group, unit, master and instance, from its instance table.
 POWER_TABLE ?= build/signoff/cdpc/power/instances.tsv

@@ -1,3 +1,6 @@
+.. Written by make integration-notes from flow/integration/draft.rst and the figures that
+.. flow/integration/measure.sh reads off a release build; edit the draft, not this file.
+
 Nocera-CDPC integration
 =======================
 
@@ -9,17 +12,18 @@ interface notes, and the behaviour behind them is in the Nocera-CDPC
 specification.
 
 These notes describe release 3.1, the 1.2 GHz grade with release 3.0's
-function, clock gates and floorplan in a new layout that draws less power, and
-the releases before it where they differ. Every figure names the run that made
-it. Release 3.1 is commit 2168c33, whose design inputs are those of commit
-2cd2cb9, built by run R7 from a clean clone with ``make`` and signed off by
-the same run. Release 3.0 is commit 5b2c093, whose design inputs are those of
-commit 479568b, built and signed off by run R6 from a clean clone with
-``make``. Release 2.1 (commit 6cfe5df, tag v2.1) added the clamp status
-register to release 2.0.1 in metal only, and release 2.0.1 (commit 0883cf1)
-has release 2.0's layout. Each is rebuilt from a clean checkout of its commit
-with ``make signoff``. Releases 1.0 and 1.1 ran at 1.0 GHz and are rebuilt
-from their own commits (381ea4c and 4b3c6e1) the same way.
+function, clock gates and floorplan in a new layout that draws less
+power, and the releases before it where they differ. Every figure names the
+run that made it. Release 3.1 is commit 2168c33, whose design
+inputs are those of commit 2cd2cb9, built by run R7 from a clean clone with
+``make`` and signed off by the same run. Release 3.0 is commit
+5b2c093, whose design inputs are those of commit 479568b, built and signed
+off by run R6 from a clean clone with ``make``. Release 2.1 (commit 6cfe5df,
+tag v2.1) added the clamp status register to release 2.0.1 in metal only,
+and release 2.0.1 (commit 0883cf1) has release 2.0's layout. Each is rebuilt
+from a clean checkout of its commit with ``make signoff``. Releases 1.0 and
+1.1 ran at 1.0 GHz and are rebuilt from their own commits (381ea4c and
+4b3c6e1) the same way.
 
 The sections from Outline and pins to Views give release 3.1's figures, each
 measured on R7's routed database, its views, its sign-off run or the own
@@ -29,19 +33,20 @@ the one before.
 Changes for integration in release 3.1
 --------------------------------------
 
-Release 3.1 is a new layout of release 3.0's RTL. Synthesis, floorplan, power
-grid, scan insertion, placement, clock tree and timing repair are release
-3.0's, and only the size-recovery stage changed. After release 3.0's pass it
-steps cells of the XNOR2, XOR2, INV, NOR2, NAND2, OAI21 and AOI21 families
-down to their ``xp`` sizes where the timing allows, which saves power. In R7
-the stage added or changed 23,758 cells and routed all 55,309 signal nets
-again, and the R7 netlist holds 23,059 cells at an ``xp`` size. The ports, pin
-edges, register map, ID (0x4344_0204), latency, throughput, scan chain order
-and clock gates are release 3.0's, so software, the chip's traffic and its
-scan patterns see no change. The scan chains are stitched before placement, so
-their order is release 3.0's. The netlist, parasitics, timing models and
-abstract are written again from the new layout, and the chip takes all of them
-from release 3.1.
+Release 3.1 is a new layout of release 3.0's RTL. Synthesis, floorplan,
+power grid, scan insertion, placement, clock tree and timing repair are
+release 3.0's, and only the size-recovery stage changed. After release 3.0's
+pass it steps cells of the XNOR2, XOR2, INV, NOR2, NAND2, OAI21 and AOI21
+families down to their ``xp`` sizes where the timing allows, which saves
+power. In R7 the stage added or changed 23,758 cells and routed all
+55,309 signal nets again, and the R7 netlist holds 23,059 cells
+at an ``xp`` size. The ports, pin edges, register map, ID (0x4344_0204),
+latency, throughput, scan chain order and clock gates are release 3.0's, so
+software, the chip's traffic and its scan patterns see no
+change. The scan chains are stitched before placement, so their order is
+release 3.0's. The netlist, parasitics, timing models and abstract are
+written again from the new layout, and the chip takes all of them from
+release 3.1.
 
 .. list-table::
    :header-rows: 1
@@ -74,11 +79,9 @@ from release 3.1.
      - 0.226 ps
      - 0.223 ps
 
-In R7 the die (15,274 um2), the nine scan chains of 5,646 flops, the longest
-of 696, and the 62 spare-cell groups are as in release 3.0. The pin loads and
-the port budgets' slacks of release 3.1 are in sections Clocks and Port
-budgets. Release 3.0's were not measured, so these notes cannot say how far
-the new sizes moved them.
+In R7 the die (15,274 um2), the nine scan chains of 5,646 flops, the longest of 696, and the 62 spare-cell groups are as in release 3.0. The pin loads and the port budgets' slacks of
+release 3.1 are in sections Clocks and Port budgets. Release 3.0's were not
+measured, so these notes cannot say how far the new sizes moved them.
 
 Changes for integration in release 3.0
 --------------------------------------
@@ -382,14 +385,14 @@ Clocks
 
 Both clock pins enter through a buffer at the pin. The project's own
 clock-tree check gives insertion as the late arrival at the latest register,
-SRAM or clock-gate clock pin, skew as the spread of the mean of early and late
-arrival over the register and SRAM clock pins, and the worst slew at the input
-pins of the running tree (6,082 pins in ``func`` and ``shift``, 238 in idle).
-On run R7 ``func`` and ``shift`` give the same figures at every corner. Idle
-is ``func`` with every lane disabled, where only the free-clock registers are
-clocked and their skew is judged alone. The figures below are the own check's
-on run R7 with sign-off's parasitics. The Liberty views give the path from the
-``clk`` pin to the registers that chip-level timing uses.
+SRAM or clock-gate clock pin, skew as the spread of the mean of early and
+late arrival over the register and SRAM clock pins, and the worst slew at
+the input pins of the running tree (6,082 pins in ``func`` and ``shift``,
+238 in idle). On run R7 ``func`` and ``shift`` give the same figures at every corner. Idle is ``func`` with every lane disabled, where only the
+free-clock registers are clocked and their skew is judged alone. The
+figures below are the own check's on run R7 with sign-off's parasitics. The
+Liberty views give the path from the ``clk`` pin to the registers that
+chip-level timing uses.
 
 .. list-table::
    :header-rows: 1
@@ -419,16 +422,10 @@ on run R7 with sign-off's parasitics. The Liberty views give the path from the
      - 43.7
      - 144.7 to 187.4
 
-The worst slew is at ``clkbuf_leaf_1_u_lane1.clock_regs/A`` at every corner,
-9.4 ps inside the kit's 60 ps at SS, where release 1.x left 0.7 ps. In idle
-the worst is 35.8 ps at SS. Sign-off reads only register clock pins, at TT,
-and finds at most 33.1 ps. The R7 sign-off also reports a clock skew of 43.0
-ps and a spread of 20.6 ps over the 212 port registers on ``clk`` at SS in
-``func`` (25.3 ps over 5,568 in ``shift``). Static timing of R7 with
-sign-off's parasitics gives mean arrivals over the registers of 266.9, 201.4,
-164.9 ps on ``clk`` and 93.1, 70.9, 58.7 ps on ``reg_clk`` (SS, TT, FF). The
-Liberty ``reg_clk`` tree path is 79.9 to 97.9 ps at SS and 50.9 to 61.6 ps at
-FF.
+The worst slew is at ``clkbuf_leaf_1_u_lane1.clock_regs/A`` at every corner, 9.4 ps inside the kit's 60 ps at SS, where release 1.x left 0.7 ps. In idle the worst is 35.8 ps at
+SS. Sign-off reads only register clock pins, at TT, and finds at most
+33.1 ps. The R7 sign-off also reports a clock skew of 43.0 ps and a spread of 20.6 ps over the 212 port registers on ``clk`` at SS in ``func`` (25.3 ps over 5,568 in ``shift``). Static timing of R7 with sign-off's parasitics gives mean arrivals over the registers of 266.9, 201.4, 164.9 ps on ``clk`` and 93.1, 70.9, 58.7 ps on ``reg_clk`` (SS, TT, FF). The Liberty ``reg_clk`` tree path is
+79.9 to 97.9 ps at SS and 50.9 to 61.6 ps at FF.
 
 Matching X and Y. The two instances have the same tree, so at one corner
 their insertion from the ``clk`` pin is the same but for on-chip variation. If
@@ -541,11 +538,10 @@ minimum delay is 0 ns.
      - ``BUFx2_ASAP7_75t_R``
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are held low. Within these
-budgets the block leaves, at SS on R7, +69.5 ps on ``sc_*`` (``sc_valid`` into
-the capture flop of lane 3), +88.0 ps on ``dac_*`` (``dac_valid``), +2,551.4
-ps on the ``csr_*`` inputs and +2,729.3 ps on its outputs. The crossing from
-``reg_clk`` to ``clk`` leaves +180.9 ps under its 833 ps bound. Input loads in
-the R7 Liberty view at SS are 0.58 to 3.30 fF.
+budgets the block leaves, at SS on R7, +69.5 ps on ``sc_*`` (``sc_valid`` into the capture flop of lane 3), +88.0 ps on ``dac_*`` (``dac_valid``),
++2,551.4 ps on the ``csr_*`` inputs and +2,729.3 ps on its outputs. The
+crossing from ``reg_clk`` to ``clk`` leaves +180.9 ps under its 833 ps
+bound. Input loads in the R7 Liberty view at SS are 0.58 to 3.30 fF.
 
 The Liberty views refer every port arc to the ``clk`` or ``reg_clk`` pin and
 include the block's own clock tree and its 5% OCV derate. Every
@@ -596,18 +592,18 @@ registers therefore need a clock about as late as the block's own registers,
 or the chip adds hold delay on these inputs.
 
 Hold at the chip is checked with ``cdpc_FF.lib``, at the FF corner together
-with the chip's own FF cells. FF is where hold binds: the fast cells give the
-shortest data paths, and the block's own hold slack is +13.4 ps at FF against
-+54.5 ps at SS (R7, ``func``). A view is only ever used with the chip's cells
-at its own corner. The SS view has the larger hold figures on the inputs,
-since the block's insertion is longer at SS, so a chip that also checks hold
-at SS uses ``cdpc_SS.lib`` there. There is no TT view.
+with the chip's own FF cells. FF is where hold binds: the fast cells give
+the shortest data paths, and the block's own hold slack is +13.4 ps at FF
+against +54.5 ps at SS (R7, ``func``). A view is only ever used with the chip's cells at
+its own corner. The SS view has the larger hold figures on the inputs, since
+the block's insertion is longer at SS, so a chip that also checks hold at SS
+uses ``cdpc_SS.lib`` there. There is no TT view.
 
-A hold check at a receiver of ``dac_*``, ``csr_*`` or ``scan_out`` reads the
-early arcs, which follow the block's earliest change within 0.20 ps in R7. The
-chip therefore keeps no hold margin of its own for the block's outputs, as it
-had to with release 2.0's views, whose single late arc put the earliest change
-up to 21.8 ps late on ``dac_*`` at FF and 42.0 ps at SS.
+A hold check at a receiver of ``dac_*``, ``csr_*`` or ``scan_out`` reads
+the early arcs, which follow the block's earliest change within 0.20 ps in R7. The
+chip therefore keeps no hold margin of its own for the block's outputs, as
+it had to with release 2.0's views, whose single late arc put the earliest
+change up to 21.8 ps late on ``dac_*`` at FF and 42.0 ps at SS.
 
 Power
 -----
@@ -645,28 +641,24 @@ Power
      - 0.58% and 0.51%; own drop check 0.80% and 0.69%
      - sign-off ir
 
-Release 3.0's 4.26 mW was grouped before ``make power-breakdown`` counted the
-tree's delay buffers (``delaybuf_*``) in the clock network. R7's 4.64 mW
-counts them, and without them R7's clock network draws 4.26 mW.
+Release 3.0's 4.26 mW was grouped before ``make power-breakdown`` counted the tree's delay buffers (``delaybuf_*``) in the clock network. R7's 4.64 mW counts them, and without them R7's clock network draws 4.26 mW.
 
 Sign-off reads power at TT on the bench's sustained window, all four lanes at
 full rate with ``reg_clk`` at 5.024 ns, with the routed netlist and its
 parasitics. The SRAMs' Liberty view charges its energy on each clock edge, so
 their share follows the port gates; the 3.6 mW on top of it is the
 specification's full-load figure and is kept although reads fell to one in
-four. The own idle-power check reads the same window and the idle window of
-the same run, and its full-load figure lies within 0.04 mW of sign-off's
-standard-cell part.
+four. The own idle-power check reads the same window and the idle
+window of the same run, and its full-load figure lies within 0.04 mW of sign-off's standard-cell part.
 
-Sign-off's IR check takes that power, with each SRAM at its Liberty power plus
-3.6 mW, its full-load figure at 1.2 GHz, and feeds each net over its ten M9
-pin shapes. In R7 the worst drop on both nets is at the SRAM of lane 2
-(``u_lane2.u_delay_line.u_sram.u_macro``). The own drop check, kept as an own
-test, takes the same SRAM power in OpenROAD's grid analysis with that tool's
-default voltage sources and reads the higher figure. The chip's limit of 3%
-per rail covers the whole path from the chip supply to every cell, so the drop
-of the chip grid at the block's M9 pins and the block's own drop add, with
-both instances at full load.
+Sign-off's IR check takes that power, with each SRAM at its Liberty power
+plus 3.6 mW, its full-load figure at 1.2 GHz, and feeds each net over its ten
+M9 pin shapes. In R7 the worst drop on both nets is at the SRAM of lane 2 (``u_lane2.u_delay_line.u_sram.u_macro``). The own drop check,
+kept as an own test, takes the same SRAM power in OpenROAD's grid analysis
+with that tool's default voltage sources and reads the higher figure. The
+chip's limit of 3% per rail covers the whole path from the chip supply to
+every cell, so the drop of the chip grid at the block's M9 pins and the
+block's own drop add, with both instances at full load.
 
 Scan
 ----

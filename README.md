@@ -68,6 +68,7 @@ Open: setup at SS after the size recovery's route is +4.4 ps, 2.7 ps below the t
     make own-checks      # the project's own checks on build/flow/final.odb and the views in build/views
     make power-breakdown # sign-off's power by group, unit, master and instance (POWER_TABLE names another table)
     make pictures        # the run records' layout pictures into runs/
+    make integration-notes # doc/integration.rst from a signed-off tree, by flow/integration/ (RELEASE_COMMIT names the release)
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, SymbiYosys with z3, KLayout, ImageMagick's `convert` (pictures only) and Python 3. `.ci/run` installs the Debian packages that the scripts use.
 
