@@ -81,7 +81,7 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | rtl/ | Verilog, one module per file |
 | tb/ | self-checking testbench, SRAM simulation model, the list of open sign-off items |
 | constraints/ | SDC for `func`, `shift` and the flow |
-| flow/ | ORFS synthesis settings, the project's own Tcl stages, views, pictures |
+| flow/ | ORFS synthesis settings, the project's own Tcl stages, views, pictures, the small sizes' derivation, the integration notes' generator |
 | signoff/ | sign-off configuration and locked limits |
 | tests/ | the project's own checks, the register-port testbench and their bad cases |
 | runs/ | run table, run records, layout pictures |
