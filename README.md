@@ -4,7 +4,7 @@ Nocera-CDPC is the chromatic-dispersion pre-compensator for one polarization of 
 
 <img src="runs/layout.png" width="300" alt="cdpc release 3.1 routed at 1.2 GHz: four SRAMs in facing pairs on the west side, DAC pins on the east edge">
 
-**Release 3.1** is commit 2168c33 (tag v3.1), whose design inputs are those of commit 2cd2cb9: release 3.0's RTL, synthesis, floorplan, grid, scan, placement, clock tree and timing repair, with power sizing in the size-recovery stage. After release 3.0's pass, cells of the XNOR2, XOR2 and inverting families step down to the `xp` sizes of their own function under a slew ceiling per family and flavour, a load bound per master and margins above the setup and hold floors, derived from the Liberty tables ([runs/power.rst](runs/power.rst), section Release 3.1 power sizing). The standard cells draw 34.590 mW at full load by the own idle-power check, against their target of 37.0 mW (release 3.0: 38.390), and the block 56.05 mW by sign-off's power. Run R7, a clean clone of dc5beca beside the locked limits, built the layout with `make gds views`, with the size recovery run again at e5837a0 and 2cd2cb9 after the router stopped on a stale pin (DRT-1231), recorded its figures and was brought to 2168c33 (the record, the pending list and a fault's name, no design input). There `make signoff` gives **SIGNOFF PASS** for `cdpc` with the lock and every own check passes on its database (39.7 minutes), and `signoff run --release` passes ([runs/release.rst](runs/release.rst)).
+**Release 3.1** is commit 2168c33 (tag v3.1), whose design inputs are those of commit 2cd2cb9: release 3.0's RTL, synthesis, floorplan, grid, scan, placement, clock tree and timing repair, with power sizing in the size-recovery stage. After release 3.0's pass, cells of the XNOR2, XOR2 and inverting families step down to the `xp` sizes of their own function under a slew ceiling per family and flavour, a load bound per master and margins above the setup and hold floors, derived from the Liberty tables ([runs/power.rst](runs/power.rst), section Release 3.1 power sizing). The standard cells draw 34.590 mW at full load by the own idle-power check, against their target of 37.0 mW (release 3.0: 38.390), and the block 56.05 mW by sign-off's power. Run R7, a clean clone of dc5beca beside the locked limits, built the layout with `make gds views`, with the size recovery run again at e5837a0 and 2cd2cb9 after the router stopped on a stale pin (DRT-1231), recorded its figures and was brought to 2168c33 (the record, the pending list and a fault's name, no design input). There `make signoff` gives **SIGNOFF PASS** for `cdpc` with the lock and every own check passes on its database (39.7 minutes), and `signoff run --release` passes ([runs/release.rst](runs/release.rst)). The records, the integration notes and this README came in later commits, with no design input changed.
 
 **Release 3.0** is commit 5b2c093 (tag v3.0), whose design inputs are those of commit 479568b, a new layout of the 1.2 GHz grade with release 2.1's function in its RTL and clock gates that cut full-load power from 79.8 to 59.85 mW (run R6). It is rebuilt from a clean checkout of 5b2c093 with `make signoff`, which builds the layout and views and runs the sign-off and the own checks; at that commit the standard-cell target stands open in `tb/pending`.
 
@@ -56,7 +56,7 @@ Sign-off's power is read at TT on the bench's sustained window, all four lanes a
 
 Closed for release 3.1: power sizing with the small sizes in the size-recovery stage alone, the platform's bar kept in every other stage; the slew ceilings and load bounds derived by `flow/small_size_energy.py` and checked in CI (`make check-small-size-settings`); hold at FF and SS and setup at SS checked after each swap against the threshold recovery's floors with margins; the router's pin-access and DRC lines for the families let in; the cause of release 3.0's logic growth (runs/power.rst); the own standard-cell check (`make check-standard-cell-power`, bar 37.0 mW) passes at 34.590 mW, and `tb/pending` is empty; mutant 6 proved equivalent at the delay-line outputs (`make check-position-mutant`, smtbmc with z3, k-induction); one reroute script for the ECO and size-recovery stages; the integration notes' sections from Outline and pins to Views with R7's figures measured on its routed database and views, and the views built again with the own views check passing (0.226 ps).
 
-Open: setup at SS after the size recovery's route is +4.4 ps, 2.7 ps below the threshold recovery's floor of +7.1 ps, so the target of no setup loss below the floors is missed; a setup ECO that puts back the cells on those paths was not made ([runs/power.rst](runs/power.rst), section Setup floor). Release 3.1 was not built a second time from a clean clone of its own commit with an empty build folder; R7 reran its size recovery twice in its clone. Listed in [doc/verification.rst](doc/verification.rst): mutant survivors 11, 92, 103, 106 and 107 (mutant 6 is proved equivalent); the held-word flag changes no output, so only the own gating checks see it; switches that the outputs cannot tell from one a cycle early or late are counted, not failed, outside the `live` run. Also open: both SRAM ports are clocked in every cycle of a core reset and of a lane's flush (power only).
+Open: setup at SS after the size recovery's route is +4.4 ps, 2.7 ps below the threshold recovery's floor of +7.1 ps, so the target of no setup loss below the floors is missed; the worst path holds no small size and moved with the new wires, and a setup ECO on the routed block was not made ([runs/power.rst](runs/power.rst), section Setup floor). Release 3.1 was not built a second time from a clean clone of its own commit with an empty build folder; R7 reran its size recovery twice in its clone. Listed in [doc/verification.rst](doc/verification.rst): mutant survivors 11, 92, 103, 106 and 107 (mutant 6 is proved equivalent); the held-word flag changes no output, so only the own gating checks see it; switches that the outputs cannot tell from one a cycle early or late are counted, not failed, outside the `live` run. Also open: both SRAM ports are clocked in every cycle of a core reset and of a lane's flush (power only).
 
 ## Use
 
