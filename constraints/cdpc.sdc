@@ -3,9 +3,13 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM has a typical view only, so its arcs carry 10% more on top of the 5% above.
+# The SRAM has a typical view only, so its arcs carry 10% more on top of the 5% above: its clock-to-output delays
+# (-cell_delay) and its setup and hold checks (-cell_check). A check takes the late factor in a setup check and the early
+# factor in a hold check, so both check factors are 1.15, and each check is 15% harder than the view's.
 set_timing_derate -early 0.85 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.15 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.15 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.15 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
