@@ -2,7 +2,7 @@ Nocera-CDPC interface
 =====================
 
 This note gives what is seen at the ports and registers of ``cdpc`` in
-release 3.0, the main line. The cycle-exact data path, the resets and the
+release 3.1, the main line. The cycle-exact data path, the resets and the
 scaling are in the Nocera-CDPC specification (sections Timing of the pipeline
 and Resets).
 
@@ -23,7 +23,7 @@ Ports
      - 1
      - 
      - north
-     - core clock, 1.2 GHz
+     - core clock, at most 1.2 GHz
    * - ``rst_n``
      - in
      - 1
@@ -35,7 +35,8 @@ Ports
      - 1
      - 
      - north
-     - register clock, 200 MHz, asynchronous to ``clk``
+     - register clock, at most 200 MHz and at most a fifth of the ``clk``
+       frequency, asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -140,6 +141,9 @@ is high for exactly one ``reg_clk`` cycle, and ``csr_rdata`` carries the read
 data in that cycle (zero for a write). ``csr_rdata`` keeps that value until the
 next ``csr_ack``, and is zero after a register reset. A requester that wants
 one access lowers ``csr_req`` at the edge at which it sees ``csr_ack`` high.
+While ``reg_rst_n`` is low the requester may lower ``csr_req`` at any time. An
+access that the port has accepted then completes or is abandoned as the
+Resets table in section Outcomes where requests meet gives.
 
 - The port accepts a request at a rising edge of ``reg_clk`` when it is idle
   and out of reset. It captures ``csr_we``, ``csr_wdata`` and the decoded
@@ -165,7 +169,7 @@ reads +127 (8'h7F), so 8'h80 never appears.
 
 The releases differ as follows. The ID register reads the same up to
 release 2.0.1, and release 2.1 moves its version field to 0x02, which
-release 3.0 keeps.
+releases 3.0 and 3.1 keep.
 
 - Release 1.0 runs ``clk`` at 1.0 GHz and gives -128 (8'h80) for every
   sample whose rounded value is -128 or below.
@@ -181,6 +185,8 @@ release 3.0 keeps.
   clocks of the SRAM ports and of the configuration registers to cut power.
   Nothing at the ports or in the registers changes, and ID still reads
   0x4344_0204.
+- Release 3.1 is a new layout of release 3.0's RTL. Nothing at the ports or
+  in the registers changes.
 
 Apart from these, the codes, the timing of ``dac_valid`` and ``dac_*`` in
 ``clk`` cycles, and every register are the same in all releases.

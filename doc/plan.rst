@@ -581,6 +581,10 @@ pipeline with margin. ``reg_rst_n`` must stay low for 8 ``reg_clk`` cycles, so
 that the register side has dropped its request, and the core has seen it
 drop, before the core-side handshake leaves reset.
 
+At power-up and after scan, both resets are asserted for at least their
+minimum lengths with both clocks running, and the block is ready when both
+have ended.
+
 R opens every configuration gate and tap-copy gate through its enable, so
 the registers behind them take their reset values from the first edge that
 R resets, whatever was written before, and at power-up they are known after
