@@ -150,19 +150,34 @@ CHECK_FLOORPLAN = SCAN_ODB=$(FLOW_DIR)/scan.odb PLACED_ODB=$(FLOW_DIR)/place.odb
 
 .PHONY: check-floorplan check-floorplan-cases
 check-floorplan: $(FLOW_DIR)/place.odb
-	SETTINGS=flow/settings.tcl $(CHECK_FLOORPLAN)
+	$(CHECK_FLOORPLAN)
 
-# Each bad case must fail, and for its own reason.
-FLOORPLAN_CASES = tests/cases/floorplan_dac_north.tcl:pins tests/cases/floorplan_flush_swapped.tcl:macros \
-  tests/cases/floorplan_spares_unplanned.tcl:spares
+# Each bad case edits the settings or the placed block in memory, and must fail for its own reason.
+FLOORPLAN_CASES = tests/cases/floorplan_dac_north.tcl:settings tests/cases/floorplan_aspect_ratio.tcl:settings \
+  tests/cases/floorplan_flush_swapped.tcl:settings tests/cases/floorplan_spares_unplanned.tcl:spares \
+  tests/cases/floorplan_placed_dac_north.tcl:pins tests/cases/floorplan_placed_core.tcl:outline \
+  tests/cases/floorplan_placed_sram_turned.tcl:macros
 check-floorplan-cases: $(FLOW_DIR)/place.odb
 	@mkdir -p $(FLOW_DIR)/logs
 	@for entry in $(FLOORPLAN_CASES); do \
 	  case=$${entry%%:*}; item=$${entry##*:}; log=$(FLOW_DIR)/logs/$$(basename $$case .tcl).log; \
-	  if SETTINGS=$$case $(CHECK_FLOORPLAN) > $$log 2>&1; then echo "$$case: passed, should fail"; exit 1; fi; \
+	  if CASE=$$case $(CHECK_FLOORPLAN) > $$log 2>&1; then echo "$$case: passed, should fail"; exit 1; fi; \
 	  if ! grep -q "^FAIL $$item" $$log; then echo "$$case: did not fail on $$item (see $$log)"; exit 1; fi; \
 	  echo "$$case: fails on $$item as it should"; \
 	done
+
+# SRAM DERATES
+# The macros' setup and hold checks and their delay arcs carry the derate of a typical-only view in every mode.
+.PHONY: check-sram-derates check-sram-derates-cases
+check-sram-derates: $(FLOW_DIR)/place.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	set -o pipefail; tests/sram_derates/check.sh $(FLOW_DIR)/place.odb | tee $(FLOW_DIR)/logs/sram_derates.log
+
+check-sram-derates-cases: $(FLOW_DIR)/place.odb
+	$(call expect_failure,sram_derates_delay_only,tests/sram_derates/check.sh $(FLOW_DIR)/place.odb \
+	  $(CHECKS_DIR)/sram_derates_delay_only tests/cases/sram_derates_delay_only.patch,setup:)
+	$(call expect_failure,sram_derates_hold_eased,tests/sram_derates/check.sh $(FLOW_DIR)/place.odb \
+	  $(CHECKS_DIR)/sram_derates_hold_eased tests/cases/sram_derates_hold_eased.patch,hold:)
 
 # TESTS
 

@@ -746,8 +746,9 @@ output buffer and wire, so the output registers sit at the east edge. The ``csr_
 budgets stay inside ``reg_clk`` (3 ns of 5), because only captured flops
 cross. Every switching port has a buffer between the pin and its logic.
 
-The SRAM Liberty view is typical only, so its arcs carry a 10% derate on top
-of the 5% OCV, and every figure that rests on it is marked as an estimate.
+The SRAM Liberty view is typical only, so its delay arcs and its setup and
+hold checks carry a 10% derate on top of the 5% OCV, and every figure that
+rests on it is marked as an estimate.
 
 Floorplan
 ---------
@@ -756,7 +757,9 @@ Size. We define utilization as standard-cell area after scan insertion over
 the core area less the macros. ASAP7 cells average about 0.126 um2 outside the
 flops, and a scan flop takes 0.3645 um2, so 50,000 cells with about 5,500
 flops need about 7,600 um2. At 54% and with four SRAMs of 8.36 um by 33.6 um
-(281 um2 each) the core is about 15,200 um2, or 104 um by 146 um at 1.4:1. The
+(281 um2 each) the core is about 15,200 um2, or 104 um by 146 um at 1.4:1.
+The ratio is the core's height over its width, within 0.005, since the core
+snaps to whole sites and rows. The die adds 1.08 um on every side. The
 outline is computed by script from the scan netlist's cell area, spare cells
 included, and the SRAM positions are given as fractions of the core so that
 they follow it. In release 1.0 the scan netlist at ``TAPS`` = 4 had 7,231 um2

@@ -550,6 +550,36 @@ understood or taken from estimated parasitics. ``make
 check-standard-cell-power-cases`` runs its bad cases: run R6's 38.390 mW, no
 figure file, a RESULT line in place of the figure and an estimated figure.
 
+``make check-recovery-floors`` holds the threshold and size recovery to the
+slack that timing repair left after routing. It reads the worst setup slack
+at SS and the worst hold slack at FF and SS from the ECO stage's report and
+from the size-recovery stage's report, each routed and extracted, and fails
+where the second lies more than 0.05 ps under the first, the recovery
+stages' own floor. Setup at FF is not in the reports and is not judged. Its
+bad case is a report pair that loses 2.8 ps of setup at SS.
+
+``make check-sram-derates`` times every macro of the placed block at SS in
+``func`` and ``shift``, once with the constraints' derates and once without,
+and fails unless each setup and hold check at a macro input is 1.15 times
+the view's and each clock-to-output delay 1.15 times (late) and 0.85 times
+(early) the view's, the 5% OCV and the 10% of a typical-only view. It runs
+in CI on the placed database and among the own checks on the routed one.
+Its bad cases are the constraints with the check derates left out and with
+the hold check taking the early delay factor of 0.85.
+
+The floorplan check in CI holds the flow's settings and the placed block to
+the specification's floorplan, written into the check: utilization, the
+core 1.4 times taller than wide within 0.005 (the core snaps to whole sites
+and rows; the die, the core with one margin on every side, within 0.01),
+the SRAM places, orientations, 0.5 um halos and 15 um channels, the pin
+edges (``sc_*`` west, ``dac_*`` east, the register port, clocks, resets and
+test pins north), the west pins above the SRAM's obstructions, the chains and
+the layers. Pin layers within those bounds and the spare-cell grids are held
+to the settings, and the settings' spare grids to the specification's. Its
+bad cases edit the settings (DAC pins north, a ratio of 1.2, the SRAMs of a
+pair swapped, an unplanned spare column) or the placed block in memory (DAC
+pins on the north edge, the core cut to 1.2:1, a flush SRAM turned to R0).
+
 A target that is not met yet stands in ``tb/pending`` under a key without a
 colon, so sign-off does not judge it. When an own check fails and its row
 stands there, ``make own-checks`` prints it as OPEN with the row's reason,

@@ -1,4 +1,34 @@
-source $::env(SETTINGS)
+source flow/settings.tcl
+
+# TARGETS
+# The specification's floorplan, held here rather than read from the settings, so that the settings and the database
+# are both judged against it.
+set target_utilization 54.0             ;# percent at the floorplan, within 1
+set target_ratio 1.4                    ;# core height over core width
+set ratio_tolerance 0.005               ;# the core snaps to whole sites and rows
+set die_ratio_tolerance 0.01            ;# the die is the core with one margin on every side
+set target_halo 0.5
+set target_channel 15.0
+set target_lanes {0 {north flush} 1 {north east} 2 {south flush} 3 {south east}}
+set target_orientations {flush MY east R0}
+set target_chains {clk 8 reg_clk 1}
+set target_top_layer M7
+set target_supply_layer M9
+set target_west_layers {M5 M6 M7}       ;# the subcarrier inputs cross the flush SRAM above its obstructions
+set target_spare_grids {
+  core {x {0 1} y {0 1} columns 6 rows 8}
+  datapath {x {0.4 0.9} y {0.1 0.9} columns 3 rows 4}
+}
+set target_spare_channels 1
+
+proc target_side {name} {
+  switch -glob -- $name {
+    sc_* { return west }
+    dac_* { return east }
+    clk - rst_n - reg_clk - reg_rst_n - csr_* - scan_en - test_mode - scan_in - scan_out { return north }
+  }
+  return ""
+}
 
 set failures 0
 proc fail {item detail} {
@@ -21,6 +51,9 @@ proc open_block {path} {
 
 set floorplan [open_block $::env(SCAN_ODB)]
 set placed [open_block $::env(PLACED_ODB)]
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  source $::env(CASE)
+}
 set units [expr {double([$placed getDbUnitsPerMicron])}]
 set tech [[$placed getDataBase] getTech]
 set core [$placed getCoreArea]
@@ -29,6 +62,47 @@ set die [$placed getDieArea]
 proc area {master} {
   global units
   return [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
+}
+
+proc level {name} {
+  global tech
+  return [[$tech findLayer $name] getRoutingLevel]
+}
+
+# SETTINGS
+# The spare cells are held to their plan through the settings, which the spare-cell part reads.
+set before $failures
+foreach {name value target} [list utilization $utilization [expr {$target_utilization / 100}] \
+    aspect_ratio $aspect_ratio $target_ratio macro_halo $macro_halo $target_halo \
+    channel_width $channel_width $target_channel spare_channels $spare_channels $target_spare_channels] {
+  if {$value != $target} {
+    fail settings "$name is $value, not $target"
+  }
+}
+proc flat {text} {
+  return [regsub -all {\s+} [string trim $text] " "]
+}
+foreach {name value target} [list lanes $lanes $target_lanes orientations $orientations $target_orientations \
+    scan_chains $scan_chains $target_chains max_routing_layer $max_routing_layer $target_top_layer \
+    supply_layer $supply_layer $target_supply_layer spare_grids $spare_grids $target_spare_grids] {
+  if {[flat $value] ne [flat $target]} {
+    fail settings "$name is {[flat $value]}, not {[flat $target]}"
+  }
+}
+dict for {base side} $pin_sides {
+  if {$side ne [target_side $base]} {
+    fail settings "pin_sides puts $base on the $side edge, not [expr {[target_side $base] eq "" ? "any" : [target_side $base]}]"
+  }
+}
+dict for {side layer} $pin_layers {
+  if {[$tech findLayer $layer] eq "NULL" || [level $layer] > [level $target_top_layer]} {
+    fail settings "pin_layers puts the $side pins on $layer, above $target_top_layer"
+  } elseif {$side eq "west" && $layer ni $target_west_layers} {
+    fail settings "pin_layers puts the west pins on $layer, not on [join $target_west_layers {, }]"
+  }
+}
+if {$failures == $before} {
+  pass settings "utilization, outline, keep-outs, SRAM places, pin edges, chains and layers as specified"
 }
 
 # UTILIZATION
@@ -51,18 +125,38 @@ set free [expr {[$floorplan_core dx] * [$floorplan_core dy] / $units / $units - 
 set utilization [expr {100 * $cell_area / $free}]
 if {$scan_flops == 0} {
   fail utilization "$::env(SCAN_ODB) holds no scan flops"
-} elseif {abs($utilization - 54.0) > 1.0} {
-  fail utilization [format "%.2f%% at the floorplan, outside 54 +-1" $utilization]
+} elseif {abs($utilization - $target_utilization) > 1.0} {
+  fail utilization [format "%.2f%% at the floorplan, outside %.0f +-1" $utilization $target_utilization]
 } else {
   pass utilization [format "%.2f%% at the floorplan" $utilization]
 }
 
+# OUTLINE
+set before $failures
+set core_ratio [expr {double([$core dy]) / [$core dx]}]
+set die_ratio [expr {double([$die dy]) / [$die dx]}]
+if {abs($core_ratio - $target_ratio) > $ratio_tolerance} {
+  fail outline [format "core %.3f x %.3f um is %.3f:1, not %.1f:1 within %.3f" \
+    [expr {[$core dx] / $units}] [expr {[$core dy] / $units}] $core_ratio $target_ratio $ratio_tolerance]
+}
+if {abs($die_ratio - $target_ratio) > $die_ratio_tolerance} {
+  fail outline [format "die is %.3f:1, not %.1f:1 within %.2f" $die_ratio $target_ratio $die_ratio_tolerance]
+}
+set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+if {[llength [lsort -unique $margins]] != 1} {
+  fail outline "the core does not stand the same distance inside every edge of the die: [lmap margin $margins {expr {$margin / $units}}] um"
+}
+if {$failures == $before} {
+  pass outline [format "core %.3f:1, die %.3f:1" $core_ratio $die_ratio]
+}
+
 # MACROS
 set before $failures
-set halo [expr {round($macro_halo * $units)}]
+set halo [expr {round($target_halo * $units)}]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set flush_right {}
-foreach {lane place} $lanes {
+foreach {lane place} $target_lanes {
   lassign $place half role
   set inst ""
   foreach candidate [$placed getInsts] {
@@ -76,7 +170,7 @@ foreach {lane place} $lanes {
   }
   set name [$inst getName]
   set box [$inst getBBox]
-  set orientation [dict get $orientations $role]
+  set orientation [dict get $target_orientations $role]
   if {[$inst getOrient] ne $orientation} {
     fail macros "$name is [$inst getOrient], its place $role wants $orientation"
   }
@@ -108,7 +202,7 @@ foreach {lane place} $lanes {
     continue
   }
   if {min([$keep_out xMin], [$keep_out yMin], [$keep_out xMax], [$keep_out yMax]) < $halo} {
-    fail macros "$name has a halo under $macro_halo um"
+    fail macros "$name has a halo under $target_halo um"
   }
   foreach row [$placed getRows] {
     set row_box [$row getBBox]
@@ -119,20 +213,20 @@ foreach {lane place} $lanes {
     }
   }
 }
-foreach {lane place} $lanes {
+foreach {lane place} $target_lanes {
   lassign $place half role
   if {$role ne "east"} continue
   foreach candidate [$placed getInsts] {
     if {[[$candidate getMaster] isBlock] && [string match "u_lane$lane.*" [$candidate getName]] && [dict exists $flush_right $half]} {
       set gap [expr {([[$candidate getBBox] xMin] - [dict get $flush_right $half]) / $units}]
-      if {$gap < $channel_width || $gap > $channel_width + 0.1} {
-        fail macros [format "%s stands %.3f um east of its pair, not %.1f" [$candidate getName] $gap $channel_width]
+      if {$gap < $target_channel || $gap > $target_channel + 0.1} {
+        fail macros [format "%s stands %.3f um east of its pair, not %.1f" [$candidate getName] $gap $target_channel]
       }
     }
   }
 }
 if {$failures == $before} {
-  pass macros "[expr {[llength $lanes] / 2}] SRAMs in facing pairs with halos of $macro_halo um"
+  pass macros "[expr {[llength $target_lanes] / 2}] SRAMs in facing pairs with halos of $target_halo um"
 }
 
 # PINS
@@ -142,8 +236,9 @@ foreach bterm [$placed getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
   regexp {^(\w+?)(?:\[(\d+)\])?$} $name -> base bit
-  if {![dict exists $pin_sides $base]} {
-    fail pins "$name has no side in the settings"
+  set wanted [target_side $base]
+  if {$wanted eq ""} {
+    fail pins "$name has no edge in the specification"
     continue
   }
   set pins [$bterm getBPins]
@@ -157,17 +252,20 @@ foreach bterm [$placed getBTerms] {
   if {[$shape xMax] == [$die xMax]} { set side east }
   if {[$shape yMax] == [$die yMax]} { set side north }
   if {[$shape yMin] == [$die yMin]} { set side south }
-  set wanted [dict get $pin_sides $base]
   if {$side ne $wanted} {
     fail pins "$name is on the [expr {$side eq "" ? "inside" : $side}] side, not $wanted"
     continue
   }
-  if {[[$shape getTechLayer] getName] ne [dict get $pin_layers $side]} {
-    fail pins "$name is on [[$shape getTechLayer] getName], not [dict get $pin_layers $side]"
+  set layer [[$shape getTechLayer] getName]
+  if {$side eq "west" && $layer ni $target_west_layers} {
+    fail pins "$name is on $layer, below the SRAM's obstructions"
+  }
+  if {$layer ne [dict get $pin_layers $side]} {
+    fail pins "$name is on $layer, not [dict get $pin_layers $side]"
   }
   set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
   if {$base in {sc_i sc_q}} {
-    set half [lindex [dict get $lanes [expr {$bit / 8}]] 0]
+    set half [lindex [dict get $target_lanes [expr {$bit / 8}]] 0]
     if {($half eq "north") != ($y > $middle)} {
       fail pins "$name of lane [expr {$bit / 8}] lies outside the $half half"
     }
@@ -188,7 +286,7 @@ for {set sample 0} {$sample < 8} {incr sample} {
   }
 }
 if {$failures == $before} {
-  pass pins "sides, layers, halves and sample order as set"
+  pass pins "edges, halves and sample order as specified, layers as set"
 }
 
 # SCAN CHAINS
@@ -254,7 +352,7 @@ set before $failures
 set on_chain {}
 set lengths {}
 set chain 0
-foreach {root count} $scan_chains {
+foreach {root count} $target_chains {
   for {set index 0} {$index < $count} {incr index} {
     set flops {}
     set reached [follow [[$placed findBTerm "scan_in\[$chain\]"] getNet]]
@@ -294,9 +392,6 @@ foreach {root count} $scan_chains {
     incr chain
   }
 }
-if {$chain != 9 || [llength [dict get $lengths clk]] != 8 || [llength [dict get $lengths reg_clk]] != 1} {
-  fail chains "the settings plan $scan_chains, not eight chains on clk and one on reg_clk"
-}
 foreach inst [$placed getInsts] {
   if {[$inst findITerm SI] eq "NULL"} continue
   set spare [string match $spare_prefix* [$inst getName]]
@@ -320,8 +415,8 @@ source tests/spare_cells/spare_cells.tcl
 
 # LAYERS
 set before $failures
-set top [[$tech findLayer M7] getRoutingLevel]
-set supply [[$tech findLayer M9] getRoutingLevel]
+set top [level $target_top_layer]
+set supply [level $target_supply_layer]
 if {[[$tech findLayer $max_routing_layer] getRoutingLevel] > $top || [$placed getMaxRoutingLayer] > $top} {
   fail layers "signal routing reaches above M7"
 }

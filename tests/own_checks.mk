@@ -19,6 +19,7 @@ PENDING ?= tb/pending
 .PHONY: check-clock-gating-cases check-stale-words check-stale-words-cases check-spare-cells check-spare-cells-cases
 .PHONY: check-ir-drop check-ir-drop-cases check-views check-views-cases
 .PHONY: check-standard-cell-power check-standard-cell-power-cases
+.PHONY: check-recovery-floors check-recovery-floors-cases check-sram-derates-routed check-sram-derates-routed-cases
 
 check-scan-shift:
 	@mkdir -p $(CHECKS_DIR)/logs
@@ -70,6 +71,26 @@ check-spare-cells:
 	set -o pipefail; DATABASE=$(CHECK_ODB) LIST=$(CHECKS_DIR)/spare_cells.txt SPARES_USED=$(SPARES_USED) \
 	  openroad -no_init -threads 1 -exit tests/spare_cells/check.tcl 2>&1 | tee $(CHECKS_DIR)/logs/spare_cells.log
 
+# The recovery stages against the slack that timing repair left after routing, at each corner and side that the
+# stage reports give.
+FLOW_REPORTS ?= $(FLOW_DIR)
+check-recovery-floors:
+	@mkdir -p $(CHECKS_DIR)/logs
+	set -o pipefail; python3 tests/recovery_floors/check.py $(FLOW_REPORTS)/eco.rpt $(FLOW_REPORTS)/resize.rpt \
+	  | tee $(CHECKS_DIR)/logs/recovery_floors.log
+
+check-recovery-floors-cases:
+	$(call expect_failure,recovery_floors_setup_lost,python3 tests/recovery_floors/check.py \
+	  tests/cases/recovery_floors_before.txt tests/cases/recovery_floors_setup_lost.txt,setup_SS:)
+
+check-sram-derates-routed:
+	@mkdir -p $(CHECKS_DIR)/logs
+	set -o pipefail; tests/sram_derates/check.sh $(CHECK_ODB) | tee $(CHECKS_DIR)/logs/sram_derates_routed.log
+
+check-sram-derates-routed-cases:
+	$(call expect_failure,sram_derates_routed_delay_only,tests/sram_derates/check.sh $(CHECK_ODB) \
+	  $(CHECKS_DIR)/sram_derates_routed_delay_only tests/cases/sram_derates_delay_only.patch,setup:)
+
 # The hand-off's timing models against the routed database that they were written from.
 check-views:
 	@mkdir -p $(CHECKS_DIR)/logs
@@ -78,7 +99,8 @@ check-views:
 # All of them run even when one fails, so that one table holds every result; the target fails afterwards. A failure
 # that a row of the pending list holds open is printed as OPEN and does not fail it, and a row whose check passes does.
 OWN_CHECKS = check-scan-shift check-four-state check-clock-tree check-vt-mix check-idle-power check-standard-cell-power \
-  check-ir-drop check-clock-gating check-stale-words check-held-word check-lane-gates check-spare-cells check-views
+  check-ir-drop check-clock-gating check-stale-words check-held-word check-lane-gates check-spare-cells check-views \
+  check-recovery-floors check-sram-derates-routed
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(OWN_CHECKS_MK) -f tests/units.mk $$check || failed="$$failed $$check"; done; \
 	  { echo "database $(CHECK_ODB)"; grep -h "^RESULT" $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/logs/$(subst -,_,$(check:check-%=%)).log); } \

@@ -90,4 +90,4 @@ ci-flow: place
 ci-early: $(FLOW_DIR)/place.odb
 	signoff run signoff/cdpc.toml --early $(FLOW_DIR)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci-floorplan: check-floorplan check-floorplan-cases
+ci-floorplan: check-floorplan check-floorplan-cases check-sram-derates check-sram-derates-cases

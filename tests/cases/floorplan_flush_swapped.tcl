@@ -1,4 +1,4 @@
-source flow/settings.tcl
+# The settings swap the two SRAMs of each pair.
 set lanes {
   0 {north east}
   1 {north flush}

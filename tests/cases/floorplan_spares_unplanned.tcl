@@ -1,2 +1,2 @@
-source flow/settings.tcl
+# The settings plan a seventh column of spare groups that the floorplan does not hold.
 dict set spare_grids core columns 7
