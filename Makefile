@@ -189,13 +189,14 @@ include tests/units.mk
 
 # INTEGRATION NOTES
 # The notes' figures are read off a built and signed-off tree (layout, views, sign-off run and own checks) and put
-# into the draft. RELEASE_COMMIT names the release that the notes describe.
+# into the draft. RELEASE_COMMIT names the release that the notes describe, and RUN the run that built the tree.
 RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD)
+RUN ?= R8
 .PHONY: integration-notes
 integration-notes:
 	flow/integration/measure.sh build build/integration
 	$(PYTHON) flow/integration/fill.py flow/integration/draft.rst build/integration/figures.txt build/integration/notes.rst
-	sed 's/{{release_commit}}/$(RELEASE_COMMIT)/g' build/integration/notes.rst > doc/integration.rst
+	sed -e 's/{{release_commit}}/$(RELEASE_COMMIT)/g' -e 's/{{run}}/$(RUN)/g' build/integration/notes.rst > doc/integration.rst
 
 # POWER BREAKDOWN
 # Sign-off's power by group, unit, master and instance, from its instance table.

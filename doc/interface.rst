@@ -2,7 +2,7 @@ Nocera-CDPC interface
 =====================
 
 This note gives what is seen at the ports and registers of ``cdpc`` in
-release 3.1, the main line. The cycle-exact data path, the resets and the
+release 3.1.1, the main line. The cycle-exact data path, the resets and the
 scaling are in the Nocera-CDPC specification (sections Timing of the pipeline
 and Resets).
 
@@ -169,7 +169,7 @@ reads +127 (8'h7F), so 8'h80 never appears.
 
 The releases differ as follows. The ID register reads the same up to
 release 2.0.1, and release 2.1 moves its version field to 0x02, which
-releases 3.0 and 3.1 keep.
+every later release keeps.
 
 - Release 1.0 runs ``clk`` at 1.0 GHz and gives -128 (8'h80) for every
   sample whose rounded value is -128 or below.
@@ -187,6 +187,8 @@ releases 3.0 and 3.1 keep.
   0x4344_0204.
 - Release 3.1 is a new layout of release 3.0's RTL. Nothing at the ports or
   in the registers changes.
+- Release 3.1.1 is a new layout of release 3.1's RTL. Nothing at the ports
+  or in the registers changes.
 
 Apart from these, the codes, the timing of ``dac_valid`` and ``dac_*`` in
 ``clk`` cycles, and every register are the same in all releases.
@@ -237,10 +239,10 @@ zero, and writes to them are ignored. Both are acknowledged.
 A write of DELAY_k with a value above 500 (in bits 31:0) stores 500. TAP_k_j
 for j at or above ``TAPS`` is an unused address. A write to ID is ignored.
 
-The version field names the register map, not the layout. Release 3.0 keeps
-release 2.1's map, so its ID stays 0x4344_0204, and software written for
-release 2.1 runs on it unchanged. Software cannot tell the two releases apart
-by ID, and has no need to.
+The version field names the register map, not the layout. Releases 3.0, 3.1
+and 3.1.1 keep release 2.1's map, so their ID stays 0x4344_0204, and software
+written for release 2.1 runs on them unchanged. Software cannot tell these
+releases apart by ID, and has no need to.
 
 CLIP. A code is limited when the rounded sum of its branch lies outside -127
 to +127, the rounded -128 included, and the code takes the limit. Any of the

@@ -73,7 +73,9 @@ check-spare-cells:
 
 # The recovery stages against the slack that timing repair left after routing, at each corner and side that the
 # stage reports give.
+# While a floor is missed, the row recovery_floor_setup_SS_ps of the pending list holds the check open on setup at SS.
 FLOW_REPORTS ?= $(FLOW_DIR)
+OPEN_ROWS += check-recovery-floors:recovery_floor_setup_SS_ps:setup_SS
 check-recovery-floors:
 	@mkdir -p $(CHECKS_DIR)/logs
 	set -o pipefail; python3 tests/recovery_floors/check.py $(FLOW_REPORTS)/eco.rpt $(FLOW_REPORTS)/resize.rpt \

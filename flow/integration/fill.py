@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-LEFT = {"release_commit"}
+LEFT = {"release_commit", "run"}
 
 
 def load(path):
@@ -161,9 +161,9 @@ def tokens(f):
             differences += [abs(x - y) for x, y in zip(a, b)]
         differences.append(abs(n(f"slew_{corner}_func") - n(f"slew_{corner}_shift")))
     if max(differences) == 0:
-        t["func_shift_sentence"] = "On run R7 ``func`` and ``shift`` give the same figures at every corner."
+        t["func_shift_sentence"] = "On run {{run}} ``func`` and ``shift`` give the same figures at every corner."
     else:
-        t["func_shift_sentence"] = (f"On run R7 ``func`` and ``shift`` differ by at most {max(differences):.1f} ps at "
+        t["func_shift_sentence"] = (f"On run {{{{run}}}} ``func`` and ``shift`` differ by at most {max(differences):.1f} ps at "
                                     "any corner, and the table gives ``func``.")
     for corner in ("SS", "TT", "FF"):
         t[f"tree_{corner}_clk"] = ", ".join(f.raw(f"tree_{corner}_func_clk").split())
@@ -184,11 +184,11 @@ def tokens(f):
     arrivals = {clock: ", ".join(f"{n(f'func_{c}_mean_arrival_{clock}'):.1f}" for c in ("SS", "TT", "FF"))
                 for clock in ("clk", "reg_clk")}
     t["signoff_clock_sentence"] = (
-        f"The R7 sign-off also reports a clock skew of {1000 * n('signoff_clock_skew_ns'):.1f} ps and a spread of "
+        f"The {{{{run}}}} sign-off also reports a clock skew of {1000 * n('signoff_clock_skew_ns'):.1f} ps and a spread of "
         f"{1000 * n('signoff_port_skew_func_SS_clk_ns'):.1f} ps over the "
         f"{int(f.raw('signoff_port_skew_func_SS_clk_registers')):,} port registers on ``clk`` at SS in ``func`` "
         f"({1000 * n('signoff_port_skew_shift_SS_clk_ns'):.1f} ps over "
-        f"{int(f.raw('signoff_port_skew_shift_SS_clk_registers')):,} in ``shift``). Static timing of R7 with "
+        f"{int(f.raw('signoff_port_skew_shift_SS_clk_registers')):,} in ``shift``). Static timing of {{{{run}}}} with "
         f"sign-off's parasitics gives mean arrivals over the registers of {arrivals['clk']} ps on ``clk`` and "
         f"{arrivals['reg_clk']} ps on ``reg_clk`` (SS, TT, FF).")
     for corner in ("SS", "TT", "FF"):
@@ -208,7 +208,7 @@ def tokens(f):
     t["budget_crossing"] = signed(n("func_SS_crossing_reg_clk_to_clk"))
     usual = span(f.raw("lib_SS_input_cap_usual"), 2)
     outliers = f.raw("lib_SS_input_cap_outliers")
-    sentence = f"Input loads in the R7 Liberty view at SS are {usual} fF"
+    sentence = f"Input loads in the {{{{run}}}} Liberty view at SS are {usual} fF"
     if outliers != "none":
         parts = []
         for item in outliers.split(","):
@@ -254,9 +254,8 @@ def tokens(f):
     own_ir = re.search(r"vdd_pct ([\d.]+) vss_pct ([\d.]+)", f.raw("result_ir_drop"))
     t["own_ir_vdd"], t["own_ir_vss"] = own_ir.groups()
     t["power_clock_note"] = (
-        "Release 3.0's 4.26 mW was grouped before ``make power-breakdown`` counted the tree's delay buffers "
-        f"(``delaybuf_*``) in the clock network. R7's {clock_network:.2f} mW counts them, and without them R7's clock "
-        f"network draws {clock_network - delay_buffers:.2f} mW.")
+        f"{{{{run}}}}'s {clock_network:.2f} mW in the clock network counts the tree's delay buffers (``delaybuf_*``), as "
+        f"R7's 4.64 mW did, and without them {{{{run}}}}'s clock network draws {clock_network - delay_buffers:.2f} mW.")
     gap = abs(own - standard)
     t["own_full_load_relation"] = (f"lies within {gap:.2f} mW of sign-off's standard-cell part" if gap >= 0.005
                                    else "equals sign-off's standard-cell part")
@@ -265,11 +264,11 @@ def tokens(f):
         expect(f"{n(f'signoff_ir_drop_{net}_pct'):.2f}" == t[f"ir_{net.lower()}"], f"sign-off's {net} drop differs")
     sram = [re.fullmatch(r"u_lane(\d)\.u_delay_line\.u_sram\.u_macro", place) for place in places]
     if len(places) == 1 and sram[0]:
-        t["ir_place_sentence"] = (f"In R7 the worst drop on both nets is at the SRAM of lane {sram[0].group(1)} "
+        t["ir_place_sentence"] = (f"In {{{{run}}}} the worst drop on both nets is at the SRAM of lane {sram[0].group(1)} "
                                   f"(``{places.pop()}``).")
     else:
         where = " and ".join(f"``{f.raw(f'signoff_ir_drop_{net}_at')}`` on {net}" for net in ("VDD", "VSS"))
-        t["ir_place_sentence"] = f"In R7 the worst drop is at {where}."
+        t["ir_place_sentence"] = f"In {{{{run}}}} the worst drop is at {where}."
 
     # SCAN
     off = int(f.raw("flops_without_scan"))
@@ -318,7 +317,7 @@ def tokens(f):
     tree = re.search(r"insertion_ps ([\d.]+) skew_ps ([\d.]+) slew_ps ([\d.]+)", f.raw("result_clock_tree"))
     t["tree_worst"] = f"{tree.group(1)}, {tree.group(2)} and {tree.group(3)}"
     verdict = f.raw("signoff_verdict")
-    t["r7_signoff_clause"] = (" and signed off by the same run" if verdict.startswith("SIGNOFF PASS")
+    t["signoff_clause"] = (" and signed off by the same run" if verdict.startswith("SIGNOFF PASS")
                               else f", whose sign-off run gave {verdict.split(':')[0]}")
     same = []
     if round(n("signoff_die_area_um2")) == 15274:
@@ -329,9 +328,9 @@ def tokens(f):
     spares = re.search(r"groups (\d+)", f.raw("result_spare_cells"))
     if spares and spares.group(1) == "62":
         same.append("the 62 spare-cell groups")
-    expect(same, "nothing is as in release 3.0")
+    expect(same, "nothing is as in release 3.1")
     listed = ", ".join(same[:-1]) + (" and " if len(same) > 1 else "") + same[-1]
-    t["unchanged_sentence"] = f"In R7 {listed} are as in release 3.0."
+    t["unchanged_sentence"] = f"In {{{{run}}}} {listed} are as in release 3.1."
     return t
 
 
