@@ -11,12 +11,14 @@ nothing inside. The ports and registers are tabled in the Nocera-CDPC
 interface notes, and the behaviour behind them is in the Nocera-CDPC
 specification.
 
-These notes describe release 3.1, the 1.2 GHz grade with release 3.0's
-function, clock gates and floorplan in a new layout that draws less
-power, and the releases before it where they differ. Every figure names the
-run that made it. Release 3.1 is commit 2168c33, whose design
-inputs are those of commit 2cd2cb9, built by run R7 from a clean clone with
-``make`` and signed off by the same run. Release 3.0 is commit
+These notes describe release 3.1.1, the 1.2 GHz grade with release 3.1's
+function, clock gates, floorplan and flow, laid out again under constraints
+that derate the SRAM's setup and hold checks, and the releases before it
+where they differ. Every figure names the run that made it. Release 3.1.1 is
+commit bc38f29, whose design inputs are those of commit 00ccffc,
+built by run R8 from a clean clone with ``make`` and signed off by the same run.
+Release 3.1 is commit 2168c33, whose design inputs are those of commit
+2cd2cb9, built and signed off by run R7. Release 3.0 is commit
 5b2c093, whose design inputs are those of commit 479568b, built and signed
 off by run R6 from a clean clone with ``make``. Release 2.1 (commit 6cfe5df,
 tag v2.1) added the clamp status register to release 2.0.1 in metal only,
@@ -25,10 +27,63 @@ from a clean checkout of its commit with ``make signoff``. Releases 1.0 and
 1.1 ran at 1.0 GHz and are rebuilt from their own commits (381ea4c and
 4b3c6e1) the same way.
 
-The sections from Outline and pins to Views give release 3.1's figures, each
-measured on R7's routed database, its views, its sign-off run or the own
-checks on it. The changes sections give what each release changed against
+The sections from Outline and pins to Views give release 3.1.1's figures,
+each measured on R8's routed database, its views, its sign-off run or
+the own checks on it. The changes sections give what each release changed against
 the one before.
+
+Changes for integration in release 3.1.1
+----------------------------------------
+
+Release 3.1.1 is a new layout of release 3.1's RTL by release 3.1's flow.
+Only the constraints changed. They now derate the SRAM's setup and hold
+checks by a further 10%, as they already derated its clock-to-output
+delays, so every SRAM input is timed against 57.5 ps of setup and of hold
+where the typical-only view gives 50 ps. Timing repair and sign-off keep
+that margin at the macro pins. No port arc of the Liberty views reaches an
+SRAM, so the derate itself changes no figure that the chip reads. The
+ports, pin edges, register map, ID (0x4344_0204), latency, throughput and
+clock gates are release 3.1's, so software and the chip's traffic see no
+change. The netlist, parasitics, timing models and abstract are written
+again from the new layout, and the chip takes all of them, and its scan
+patterns, from release 3.1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.1.1 (R8)
+     - release 3.1 (R7)
+   * - full-load power, block
+     - 56.17 mW
+     - 56.05 mW
+   * - full-load power, standard cells
+     - 34.75 mW (own idle-power check 34.790 mW)
+     - 34.63 mW (34.590 mW)
+   * - idle power, standard cells
+     - 1.054 mW
+     - 1.054 mW
+   * - standard cells
+     - 55,804, 7,286.4 um2
+     - 55,553, 7,269.0 um2
+   * - cells at an ``xp`` size
+     - 22,995
+     - 23,059
+   * - worst setup and hold slack at sign-off
+     - +6.4 ps and +14.4 ps
+     - +4.4 ps and +13.4 ps
+   * - static IR drop, VDD and VSS
+     - 0.58% and 0.51%
+     - 0.58% and 0.51%
+   * - clock tree, worst insertion, skew and tree-pin slew
+     - 313.7, 43.5 and 47.3 ps
+     - 314.2, 43.0 and 50.6 ps
+   * - views check, worst difference
+     - 0.226 ps
+     - 0.226 ps
+
+In R8 the die (15,274 um2), the nine scan chains of 5,646 flops, the longest of 696, and the 62 spare-cell groups are as in release 3.1. The pin loads and the port budgets' slacks of
+release 3.1.1 are in sections Clocks and Port budgets.
 
 Changes for integration in release 3.1
 --------------------------------------
@@ -79,9 +134,10 @@ release 3.1.
      - 0.226 ps
      - 0.223 ps
 
-In R7 the die (15,274 um2), the nine scan chains of 5,646 flops, the longest of 696, and the 62 spare-cell groups are as in release 3.0. The pin loads and the port budgets' slacks of
-release 3.1 are in sections Clocks and Port budgets. Release 3.0's were not
-measured, so these notes cannot say how far the new sizes moved them.
+In R7 the die (15,274 um2), the nine scan chains of 5,646 flops, the
+longest of 696, and the 62 spare-cell groups are as in release 3.0. Release
+3.0's pin loads and port budgets' slacks were not measured, so these notes
+cannot say how far release 3.1's sizes moved them.
 
 Changes for integration in release 3.0
 --------------------------------------
@@ -204,7 +260,7 @@ Changes for integration in release 2.0
   edge 0.972 um further east, and each pin moved by up to 1.34 um along its
   edge. The M9 supply straps keep their x positions and run 1.35 um longer.
   Release 3.0's outline moved the pins again, and section Outline and pins
-  gives release 3.1's positions.
+  gives release 3.1.1's positions.
 - The RTL carries the symmetric DAC code range of release 1.1, -127 to
   +127, so the code 8'h80 never reaches the serializer interface.
 - A TAP write on a running lane reaches the lane outputs one cycle later
@@ -292,26 +348,26 @@ Outline and pins
      - from
    * - die
      - 104.76 x 145.8 um (15,274 um2)
-     - R7 database and abstract
+     - R8 database and abstract
    * - core
      - 102.6 x 143.64 um, 1.08 um inside the die on every side
-     - R7 database
+     - R8 database
    * - sizing rule
      - scan netlist cell area, spare cells included, at 54% utilization,
        core height 1.4 times its width
      - floorplan script
    * - placed cells
-     - 55,553 cells, 7,269.0 um2, 57.42% utilization after
+     - 55,804 cells, 7,286.4 um2, 57.54% utilization after
        routing as sign-off counts it
-     - R7 sign-off
+     - R8 sign-off
    * - macros
      - four ``fakeregfile_128x64`` in two facing pairs on the west side,
        lanes 0 and 1 at y 92.88 to 126.48 um, lanes 2 and 3 at y
        19.44 to 53.04 um
-     - R7 database
+     - R8 database
 
 Pins sit on the die edge and are 0.3 um deep. The south edge has none.
-Positions are pin centres from the die's south-west corner in the R7
+Positions are pin centres from the die's south-west corner in the R8
 abstract.
 
 .. list-table::
@@ -374,11 +430,11 @@ Clocks
    * - ``clk``
      - 1.2 GHz (833 ps)
      - 30 ps setup and 10 ps hold uncertainty in the block's constraints,
-       pin load 1.37 fF at SS and 1.60 fF at FF (R7 Liberty views)
+       pin load 1.37 fF at SS and 1.60 fF at FF (R8 Liberty views)
    * - ``reg_clk``
      - 200 MHz
      - asynchronous to ``clk``, with no phase relation assumed, pin load
-       1.28 fF at SS and 1.51 fF at FF (R7 Liberty views)
+       1.28 fF at SS and 1.51 fF at FF (R8 Liberty views)
    * - both, ``shift`` mode
      - 100 MHz
      - see Scan
@@ -388,9 +444,9 @@ clock-tree check gives insertion as the late arrival at the latest register,
 SRAM or clock-gate clock pin, skew as the spread of the mean of early and
 late arrival over the register and SRAM clock pins, and the worst slew at
 the input pins of the running tree (6,082 pins in ``func`` and ``shift``,
-238 in idle). On run R7 ``func`` and ``shift`` give the same figures at every corner. Idle is ``func`` with every lane disabled, where only the
+238 in idle). On run R8 ``func`` and ``shift`` give the same figures at every corner. Idle is ``func`` with every lane disabled, where only the
 free-clock registers are clocked and their skew is judged alone. The
-figures below are the own check's on run R7 with sign-off's parasitics. The
+figures below are the own check's on run R8 with sign-off's parasitics. The
 Liberty views give the path from the ``clk`` pin to the registers that
 chip-level timing uses.
 
@@ -404,28 +460,28 @@ chip-level timing uses.
      - worst tree pin slew (ps)
      - Liberty ``clk`` tree path (ps)
    * - SS
-     - 314.2, 43.0
-     - 304.8, 5.5
-     - 104.9, 5.6
-     - 50.6
-     - 232.9 to 321.1
+     - 313.7, 43.5
+     - 304.7, 4.6
+     - 105.1, 5.0
+     - 47.3
+     - 231.9 to 320.5
    * - TT
-     - 236.5, 33.0
-     - 229.5, 5.1
-     - 80.1, 5.3
-     - 44.7
+     - 236.1, 33.7
+     - 229.4, 4.5
+     - 80.1, 4.7
+     - 40.9
      - no TT view
    * - FF
-     - 195.2, 27.8
-     - 187.6, 5.2
-     - 66.8, 5.7
-     - 43.7
-     - 144.7 to 187.4
+     - 192.8, 28.1
+     - 187.4, 4.6
+     - 66.5, 4.9
+     - 39.4
+     - 143.5 to 184.4
 
-The worst slew is at ``clkbuf_leaf_1_u_lane1.clock_regs/A`` at every corner, 9.4 ps inside the kit's 60 ps at SS, where release 1.x left 0.7 ps. In idle the worst is 35.8 ps at
+The worst slew is at ``clkbuf_leaf_1_u_lane1.clock_regs/A`` at every corner, 12.7 ps inside the kit's 60 ps at SS, where release 1.x left 0.7 ps. In idle the worst is 35.2 ps at
 SS. Sign-off reads only register clock pins, at TT, and finds at most
-33.1 ps. The R7 sign-off also reports a clock skew of 43.0 ps and a spread of 20.6 ps over the 212 port registers on ``clk`` at SS in ``func`` (25.3 ps over 5,568 in ``shift``). Static timing of R7 with sign-off's parasitics gives mean arrivals over the registers of 266.9, 201.4, 164.9 ps on ``clk`` and 93.1, 70.9, 58.7 ps on ``reg_clk`` (SS, TT, FF). The Liberty ``reg_clk`` tree path is
-79.9 to 97.9 ps at SS and 50.9 to 61.6 ps at FF.
+34.1 ps. The R8 sign-off also reports a clock skew of 43.5 ps and a spread of 17.8 ps over the 212 port registers on ``clk`` at SS in ``func`` (25.4 ps over 5,568 in ``shift``). Static timing of R8 with sign-off's parasitics gives mean arrivals over the registers of 266.2, 200.8, 164.3 ps on ``clk`` and 93.9, 71.5, 59.1 ps on ``reg_clk`` (SS, TT, FF). The Liberty ``reg_clk`` tree path is
+80.9 to 98.0 ps at SS and 51.5 to 61.3 ps at FF.
 
 Matching X and Y. The two instances have the same tree, so at one corner
 their insertion from the ``clk`` pin is the same but for on-chip variation. If
@@ -433,10 +489,10 @@ the chip holds both instances together to the block's limits, 350 ps of
 insertion and 80 ps of skew, then:
 
 - The spine's arrivals at the two ``clk`` pins may differ by at most 80 ps
-  less the block's own skew. With the own check's R7 figures that is
-  37.0 ps at SS, 47.0 ps at TT and 52.2 ps at FF.
+  less the block's own skew. With the own check's R8 figures that is
+  36.5 ps at SS, 46.3 ps at TT and 51.9 ps at FF.
 - Counted from a spine point shared by both instances, the spine may add at
-  most 350 ps less the block's insertion, which is 35.8 ps at SS in R7.
+  most 350 ps less the block's insertion, which is 36.3 ps at SS in R8.
 
 We therefore feed both ``clk`` pins from one spine node through matched
 branches, with the same buffer, wire length and layer for each. ``reg_clk``
@@ -538,17 +594,17 @@ minimum delay is 0 ns.
      - ``BUFx2_ASAP7_75t_R``
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are held low. Within these
-budgets the block leaves, at SS on R7, +69.5 ps on ``sc_*`` (``sc_valid`` into the capture flop of lane 3), +88.0 ps on ``dac_*`` (``dac_valid``),
-+2,551.4 ps on the ``csr_*`` inputs and +2,729.3 ps on its outputs. The
-crossing from ``reg_clk`` to ``clk`` leaves +180.9 ps under its 833 ps
-bound. Input loads in the R7 Liberty view at SS are 0.58 to 3.30 fF.
+budgets the block leaves, at SS on R8, +67.0 ps on ``sc_*`` (``sc_valid`` into the capture flop of lane 3), +87.2 ps on ``dac_*`` (``dac_valid``),
++2,553.6 ps on the ``csr_*`` inputs and +2,730.4 ps on its outputs. The
+crossing from ``reg_clk`` to ``clk`` leaves +187.7 ps under its 833 ps
+bound. Input loads in the R8 Liberty view at SS are 0.58 to 3.20 fF.
 
 The Liberty views refer every port arc to the ``clk`` or ``reg_clk`` pin and
 include the block's own clock tree and its 5% OCV derate. Every
 clock-to-output arc has a late arc for setup and an early one for hold. Their
-figures in release 3.1, at the loads above, are as follows, with the worse
+figures in release 3.1.1, at the loads above, are as follows, with the worse
 of rise and fall and the worst port of each group (own views check on the
-R7 views):
+R8 views):
 
 .. list-table::
    :header-rows: 1
@@ -559,32 +615,32 @@ R7 views):
      - FF (ps)
    * - ``sc_i``, ``sc_q``
      - setup, hold
-     - 13.7, 146.9
-     - -35.1, 114.3
+     - -6.4, 145.3
+     - -39.7, 113.4
    * - ``sc_valid``
      - setup, hold
-     - 45.0, 141.4
-     - -16.9, 111.0
+     - 48.5, 138.3
+     - -16.9, 108.6
    * - ``dac_*``
      - clock to output, late
-     - 420.7 to 494.2
-     - 236.6 to 279.8
+     - 419.9 to 494.0
+     - 236.0 to 279.8
    * - ``dac_*``
      - clock to output, early
-     - 354.8 to 424.7
-     - 202.8 to 243.9
+     - 354.1 to 424.6
+     - 202.2 to 243.9
    * - ``csr_*`` inputs
      - setup, hold
-     - 318.7, 1.1
-     - 138.1, 19.4
+     - 315.7, 0.5
+     - 136.9, 20.3
    * - ``csr_ack``, ``csr_rdata``
      - clock to output, late
-     - 249.7 to 332.3
-     - 133.0 to 170.8
+     - 250.5 to 331.9
+     - 133.3 to 170.6
    * - ``csr_ack``, ``csr_rdata``
      - clock to output, early
-     - 211.3 to 280.7
-     - 114.0 to 146.2
+     - 210.5 to 280.4
+     - 114.4 to 146.1
 
 The hold figures on ``sc_*`` come from the block's clock insertion, which
 puts its capture well after the edge at its ``clk`` pin. The shaper's
@@ -593,14 +649,14 @@ or the chip adds hold delay on these inputs.
 
 Hold at the chip is checked with ``cdpc_FF.lib``, at the FF corner together
 with the chip's own FF cells. FF is where hold binds: the fast cells give
-the shortest data paths, and the block's own hold slack is +13.4 ps at FF
-against +54.5 ps at SS (R7, ``func``). A view is only ever used with the chip's cells at
+the shortest data paths, and the block's own hold slack is +14.4 ps at FF
+against +56.2 ps at SS (R8, ``func``). A view is only ever used with the chip's cells at
 its own corner. The SS view has the larger hold figures on the inputs, since
 the block's insertion is longer at SS, so a chip that also checks hold at SS
 uses ``cdpc_SS.lib`` there. There is no TT view.
 
 A hold check at a receiver of ``dac_*``, ``csr_*`` or ``scan_out`` reads
-the early arcs, which follow the block's earliest change within 0.20 ps in R7. The
+the early arcs, which follow the block's earliest change within 0.20 ps in R8. The
 chip therefore keeps no hold margin of its own for the block's outputs, as
 it had to with release 2.0's views, whose single late arc put the earliest
 change up to 21.8 ps late on ``dac_*`` at FF and 42.0 ps at SS.
@@ -612,14 +668,14 @@ Power
    :header-rows: 1
 
    * - figure
+     - release 3.1.1 (R8)
      - release 3.1 (R7)
-     - release 3.0 (R6)
      - from
    * - full load, standard cells
-     - 34.63 mW, 4.64 mW of it in the clock network;
-       own idle-power check 34.590 mW
-     - 38.43 mW, 4.26 mW of it in the clock network; own idle-power check
-       38.390 mW
+     - 34.75 mW, 4.64 mW of it in the clock network;
+       own idle-power check 34.790 mW
+     - 34.63 mW, 4.64 mW of it in the clock network; own idle-power check
+       34.590 mW
      - sign-off power
    * - full load, SRAMs
      - 21.42 mW: 7.02 mW as their Liberty view gives it, each port
@@ -627,13 +683,13 @@ Power
      - 21.42 mW: 7.02 mW and 3.6 mW each
      - sign-off power
    * - full load, block
-     - 56.05 mW, against 63.8 mW at most
-     - 59.85 mW
+     - 56.17 mW, against 63.8 mW at most
+     - 56.05 mW
      - sign-off power
    * - idle, standard cells
-     - 1.054 mW, 3.05% of full load, within 15% of full load and
+     - 1.054 mW, 3.03% of full load, within 15% of full load and
        within 4.59 mW
-     - 1.064 mW, 2.77%
+     - 1.054 mW, 3.05%
      - own idle-power check
    * - static IR drop
      - 0.58% on VDD and 0.51% on VSS, each SRAM at its Liberty power
@@ -641,7 +697,7 @@ Power
      - 0.58% and 0.51%; own drop check 0.80% and 0.69%
      - sign-off ir
 
-Release 3.0's 4.26 mW was grouped before ``make power-breakdown`` counted the tree's delay buffers (``delaybuf_*``) in the clock network. R7's 4.64 mW counts them, and without them R7's clock network draws 4.26 mW.
+R8's 4.64 mW in the clock network counts the tree's delay buffers (``delaybuf_*``), as R7's 4.64 mW did, and without them R8's clock network draws 4.27 mW.
 
 Sign-off reads power at TT on the bench's sustained window, all four lanes at
 full rate with ``reg_clk`` at 5.024 ns, with the routed netlist and its
@@ -653,7 +709,7 @@ window of the same run, and its full-load figure lies within 0.04 mW of sign-off
 
 Sign-off's IR check takes that power, with each SRAM at its Liberty power
 plus 3.6 mW, its full-load figure at 1.2 GHz, and feeds each net over its ten
-M9 pin shapes. In R7 the worst drop on both nets is at the SRAM of lane 2 (``u_lane2.u_delay_line.u_sram.u_macro``). The own drop check,
+M9 pin shapes. In R8 the worst drop on both nets is at the SRAM of lane 2 (``u_lane2.u_delay_line.u_sram.u_macro``). The own drop check,
 kept as an own test, takes the same SRAM power in OpenROAD's grid analysis
 with that tool's default voltage sources and reads the higher figure. The
 chip's limit of 3% per rail covers the whole path from the chip supply to
@@ -684,7 +740,7 @@ odd number of flops inverts.
      - 78
      - upright
 
-These lengths are from the own scan shift check on run R7 (5,646 flops in
+These lengths are from the own scan shift check on run R8 (5,646 flops in
 all).
 
 In ``shift`` mode both clocks run at 100 MHz and ``test_mode`` is held high
@@ -696,10 +752,10 @@ delays of the table above. Its paths to the ``reg_clk`` chain are bounded by
 one shift period, with hold off as on every ``clk`` to ``reg_clk`` path. In
 capture cycles the reset pins act directly on the synchronous resets and
 stay high unless a pattern means to reset. Sign-off accepts these bypass
-paths (819 crossings in R7) on the reason given in a crossing entry
+paths (819 crossings in R8) on the reason given in a crossing entry
 of their own, without verifying them.
 
-The figures below are from static timing of the R7 database in
+The figures below are from static timing of the R8 database in
 ``shift`` mode with sign-off's parasitics, over the 5,684 SE pins of the
 scan flops and clock gates.
 
@@ -710,26 +766,26 @@ scan flops and clock gates.
      - SS (ps)
      - FF (ps)
    * - setup to ``clk`` flops
-     - +6,714.9
-     - +8,137.7
+     - +6,712.6
+     - +8,133.0
    * - setup to ``reg_clk`` flops
-     - +8,127.5
-     - +8,812.4
+     - +8,129.9
+     - +8,815.0
    * - hold
-     - +100.7
-     - +36.5
+     - +100.2
+     - +35.7
    * - worst slew at an SE pin
-     - 92.9
-     - 75.1
+     - 97.4
+     - 78.3
 
-The tree takes about 2.75 ns from the pin's buffer at SS and 1.37 ns at FF,
+The tree takes about 2.75 ns from the pin's buffer at SS and 1.38 ns at FF,
 since the flow bounds it only by 5 ns. That suits a 100 MHz shift but not
 an at-speed capture.
 
 Views
 -----
 
-``make views`` builds the views from the final database, which is run R7's.
+``make views`` builds the views from the final database, which is run R8's.
 
 .. list-table::
    :header-rows: 1
@@ -788,11 +844,13 @@ OCV (Hand-off views, section Timing models).
   derate, for the chip's tree builder.
 - The own views check compares every port's latest and earliest arrival
   and every input check with the routed database at SS and FF, within
-  1.0 ps, and on R7's views the worst difference is 0.226 ps.
+  1.0 ps, and on R8's views the worst difference is 0.226 ps.
 
-What is an estimate. The SRAM has a typical-only Liberty view, which the
-constraints derate by a further 10%. Every figure that rests on it is an
-estimate:
+What is an estimate. The SRAM has a typical-only Liberty view. The
+constraints derate its clock-to-output delays and its setup and hold checks
+by a further 10%, so every SRAM input is timed against 57.5 ps of setup and
+of hold where the view gives 50 ps. Every figure that rests on the view is
+an estimate:
 
 - setup, hold and minimum period on the paths into and out of the SRAMs,
   which lie inside the block (no port arc of the Liberty views reaches an

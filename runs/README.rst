@@ -358,6 +358,19 @@ Liberty view is an estimate.
      - 0
      - 55,553
      - 7,269.0
+   * - R8
+     - bc38f29, design inputs of 00ccffc (release 3.1.1)
+     - 4
+     - clean clone of 00ccffc with the SRAM's checks derated, ``make gds
+       views``, ``signoff run --record``, then ``make signoff`` SIGNOFF PASS with every
+       own check passing or held open by its row, ``--release`` PASS
+     - +6.4
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 55,804
+     - 7,286.4
 
 Records
 -------
@@ -377,7 +390,8 @@ Records
   release 3.0's power recovery.
 - ``release.rst``: runs R1 to R6, ``make signoff`` on a clean clone of
   each release commit, runs F5 and R4, the sign-off of release 2.0.1, and
-  run R5, release 2.1, run R6, release 3.0, and run R7, release 3.1.
+  run R5, release 2.1, run R6, release 3.0, run R7, release 3.1, and run
+  R8, release 3.1.1, with the setup ECO tried on R8's database.
 - ``eco2.rst``: runs X1 to X3 and E2, the release 2.1 ECO in metal only,
   the spare cells used, the clock leaves and chains of the new flops, what
   failed on the way, and the figures before and after.
